@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and each fault was
+shown by a concrete failing case. A second review covered the design as it was then fixed. Every
+finding was accepted and fixed, and no requirement was eased. Rows R1 to R9 come from the first
+review and rows S1 to S5 from the second.
+
+The first review also recomputed and found sound the table word widths, the memory capacities,
+the phasor recursion and its step counts for P = 3 to 6, the throughput at P = 3 and P = 4, the
+link load, the six credit edges, memory port sharing, the readout load, the macro area, the 2:1
+outline, the lane edge pin counts, the central channel tracks, the port budgets, the SRAM read
+time with its derate and the IR split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 27 20 10
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - R1
+     - A lane releases withheld credits in the same cycles in which another lane returns fresh
+       ones. The ORed return passes one pulse for two, and the link loses credits for good. The
+       last initial credits after reset meet the first fresh ones in the same way.
+     - high, the link stops
+     - Only fresh credits share the OR. Released and initial credits go through the owed-credit
+       counter, and a fresh credit goes first.
+     - ``+test=credit``, ``+test=backpressure``
+     - not yet run
+   * - R2
+     - A lane with 15 free words receives 16 beats back to back. The first eight writes still
+       return credits, and the 16th lands on a word of an unread snapshot.
+     - high, data corrupted
+     - A credit is fresh only if at least 8 words stay free after the write.
+     - ``+test=backpressure``
+     - not yet run
+   * - R3
+     - A lane that holds all 8 credits is stopped for a table reload. Its stream no longer runs,
+       nothing releases the credits, and the other seven lanes get no data.
+     - high, the link stops
+     - A stop empties the buffer and releases every withheld credit. Steering then drops the
+       lane's beats with fresh credits. A framing discard also frees words.
+     - ``+test=backpressure``
+     - not yet run
+   * - R4
+     - The bank swaps when the stream starts the next snapshot. At P = 4 the power writes of the
+       last segment land after the swap, and pixels 1020 to 1023 go into the new bank in write
+       mode and are missing from the finished image.
+     - high, wrong image
+     - Bank and write bit travel with the segment flags. A bank is ready only after its last
+       write has retired.
+     - ``+test=integration``, ``+test=workload``
+     - not yet run
+   * - R5
+     - The readout chain has one stage per column. The first word of the next packet meets the
+       last word of the previous one at a chain stage, a word is lost and ``rd_last`` moves.
+     - high, corrupt stream
+     - A packet starts only after every read of the previous one has returned.
+     - ``+test=workload`` (all lanes ready together), ``+test=integration`` (lanes 1 and 2
+       stopped)
+     - not yet run
+   * - R6
+     - A sync pulse in the middle of an ingest round puts one time sample into integration N for
+       some lanes and N + 1 for the others.
+     - medium, wrong integration windows
+     - The sync is latched and applied at the next round-start first beat. The integration notes
+       require each time sample to start with that channel.
+     - ``+test=integration``, ``+test=workload``
+     - not yet run
+   * - R7
+     - At P = 3 the last segment covers pixels 1023 to 1025. Pixel 1024 wraps to word 0 and
+       overwrites pixel 0. P = 4 hides the fault.
+     - medium, wrong image at an accepted P
+     - A valid mask in the segment flags, and the power unit skips invalid slots.
+     - ``make model-p3 model-p5``
+     - not yet run
+   * - R8
+     - A clock trunk fed from the west pin reaches the east strip about 250 ps late, beyond the
+       port-register skew limit, and the credit return from ``u_lane3`` needs over 1,000 ps.
+     - medium, timing and skew missed
+     - The trunk runs to the channel centre and a balanced tree gives every top sink one
+       latency target.
+     - sign-off clocks check at SS and FF, flat timing script on the ``u_lane3`` and
+       ``u_lane7`` credit paths and steer_reg to ``u_lane7`` at 930 and 897 ps
+     - not yet run
+   * - R9
+     - The placeholder power of the fakeram Liberty views and the specification figure are both
+       counted, so a 2.5 mW macro counts about 5.5 mW.
+     - medium, power and IR overstated
+     - The flow and sign-off read Liberty copies without power groups, so each macro counts its
+       figure. Every SRAM clock is gated on its access enable.
+     - sign-off power and IR checks on the ``+test=workload`` activity
+     - not yet run
+   * - S1
+     - A discarded snapshot took the one-time integration mark with it, and one lane merged two
+       integrations into one image.
+     - high, wrong image
+     - Every first beat carries the integration number, and a lane starts a new image when the
+       number changes.
+     - ``+test=framing``, ``+test=integration``
+     - not yet run
+   * - S2
+     - The channelizer leaves reset after the imager and misses the initial credits, so the link
+       runs with fewer than 8 credits or none.
+     - high, the link stops
+     - The imager holds the link for 64 cycles before the initial credits, and the integration
+       notes bound the channelizer's reset.
+     - ``+test=reset_core``, ``+test=credit``
+     - not yet run
+   * - S3
+     - A restarted lane adds new snapshots to the image left from before its stop. A lane first
+       started before any sync adds to uninitialized memory.
+     - medium, wrong image
+     - A stop discards the open image, and the first snapshot after every start writes.
+     - ``+test=integration``
+     - not yet run
+   * - S4
+     - The asynchronous reset assertion reaches synchronous-reset flops with different delays.
+       An APB request flop can capture 1 while its address bits capture 0.
+     - medium, spurious register access
+     - Two ordinary flops after each reset synchronizer make the assertion clocked.
+     - ``+test=reset_core``, ``+test=reset_apb``, sign-off timing of the reset paths
+     - not yet run
+   * - S5
+     - Two running lanes on one channel both take a beat and both return a credit, and the link
+       gains credits until a buffer is overwritten.
+     - high, data corrupted
+     - A ``LANE_CTRL`` write that would leave two running lanes on one channel is refused with
+       ``pslverr``.
+     - ``+test=apb``
+     - not yet run

@@ -1,0 +1,149 @@
+Silverfish-DFI integration notes
+================================
+
+Silverfish-DFI fills the slot between the channelizer, to its west, and the packetizer, to its
+east. It is a hard block of about 596 x 298 um with its supply mesh on M8 and M9. These notes
+give what the chip around it must provide and what it receives. The port behaviour is in
+:doc:`interface` and the derivation of the budgets in :doc:`specification`.
+
+Pins and edges
+--------------
+
+Port budgets are the delay outside the block, as a share of the period of the interface's clock.
+They scale with the period, so they hold for both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - interface
+     - ports
+     - edge
+     - budget outside the block
+   * - clock, reset
+     - ``clk``, ``rst_n``
+     - west, at the central channel
+     -
+   * - ingest
+     - ``ing_valid``, ``ing_first``, ``ing_tag``, ``ing_data``, ``ing_credit``
+     - west
+     - 65% in and out
+   * - readout
+     - ``rd_valid``, ``rd_last``, ``rd_data``, ``rd_ready``
+     - east
+     - 40% in and out
+   * - sync
+     - ``snap_sync``
+     - north, west end
+     - 50%
+   * - APB
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
+       ``pstrb``, ``pprot``, ``prdata``, ``pready``, ``pslverr``
+     - north, west end
+     - 4.0 ns of ``pclk``
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[34:32]``, ``scan_out[34:32]``
+     - north, west end
+     - 50% of the shift period
+   * - test
+     - ``scan_in[4l+3:4l]``, ``scan_out[4l+3:4l]``
+     - beside lane l, south for lanes 0 to 3, north for lanes 4 to 7
+     - 50% of the shift period
+
+Every input is registered at its pin and every output comes from a register. The base revision
+ships in the current stepping, which clocks the imager at 930 ps. The next stepping clocks it from
+the channelizer's PLL output at 897 ps.
+
+Channelizer
+-----------
+
+The channelizer is reset with ``rst_n``. It must be out of reset and counting credits within 64
+cycles of the rising edge of ``rst_n`` at the imager's pin, because the imager sends its initial
+credits after that hold and does not repeat them. It must start from zero credits after every
+imager reset and never keep credits across one. A channelizer that keeps stale credits pushes the
+link past its 8 credits, and the imager then overwrites buffered voltages.
+
+It may send a beat only for a credit it holds. A channelizer that registers ``ing_credit`` and
+launches the next beat at the following edge keeps one beat per cycle on the link.
+
+Each time sample must start with the round-start channel (``CONFIG.ROUND_START``). The first beat
+of that channel's snapshot for time sample t must come after every beat of time sample t - 1 and
+before any beat of another channel for time sample t. The imager applies a sync at that beat, and
+all lanes then agree on the time sample at which an integration starts. The order of the other
+channels within a time sample is free.
+
+Snapshot sync
+-------------
+
+``snap_sync`` is a synchronous input on ``clk``. A one-cycle pulse is enough. The pulse closes the
+running integration at the next time sample whose round-start first beat reaches the pins at
+least one cycle after the pulse. Pulses that arrive before that beat are merged into one. A sync
+source on another clock must be synchronized to ``clk`` outside the block.
+
+Packetizer
+----------
+
+The packetizer takes 513-word packets on a valid/ready stream. An imager reset in mid-packet ends
+the packet without ``rd_last``, so the packetizer must be reset with ``rst_n`` or drop a partial
+packet at an imager reset. An image is read out only after its lane has started the next
+integration. To read out the last integration of an observation, the station sends one more sync
+and one more time sample, or accepts that the last integration is lost.
+
+APB
+---
+
+``pclk`` is asynchronous to ``clk``, and ``presetn`` resets only the APB bridge. Software loads the
+tables while the lanes are stopped, with the broadcast window when all lanes use the same tables,
+then sets ``ROUND_START``, the channels and the run bits. The tables are made for the built value
+of ``PROCESSORS``.
+
+Power
+-----
+
+The IR-drop analysis of the top assumes a bump array over the block in which each rail has a
+bump every 50 um. The analysis feeds the mesh at a point on the M9 strap under each bump. The
+chip's bump plan must give at least that density over the block. The drop inside the block is at
+most 2.5% of the supply on each rail (0.8% in the lanes and 1.7% at the top), and it adds to the
+drop of the chip's package and bumps.
+
+Each macro counts its specification power in the analysis, 2.5 mW for a 256 x 64 or 256 x 128
+macro and 1.5 mW for a smaller one. The fakeram Liberty views carry placeholder internal power,
+so the flow reads run-time copies of the macro Liberty files without their power groups, made
+outside the repository by a committed script. The power figures of the block rest on that
+substitution.
+
+Test
+----
+
+The block has full scan with mux-D flops and 35 chains, four in each lane and three at the top.
+In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. ``test_mode``
+also bypasses the asynchronous stages of the reset synchronizers, which makes both resets
+controllable from their pins in test.
+
+Deliverables
+------------
+
+Both revisions are delivered, the base at 930 ps and the ECO revision at 897 ps. The Makefile
+builds every view from a checkout of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - contents
+   * - GDS
+     - the block with its eight lanes, for each revision
+   * - LEF
+     - abstract of the block with pins, obstructions and supply pins, for each revision
+   * - Liberty
+     - timing model of the block at the SS, TT and FF corners, for each revision
+   * - netlist
+     - Verilog of each level, for each revision
+   * - SPEF
+     - parasitics of the routed block, for each revision
+   * - SDC
+     - constraints by mode (``func`` and ``shift``), for each revision
+
+The fakeram Liberty views are typical only. Their timing carries a 10% derate at every corner,
+and every figure that rests on them, macro timing and macro power alike, is an estimate.

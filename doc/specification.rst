@@ -1,0 +1,592 @@
+Silverfish-DFI specification
+============================
+
+Silverfish-DFI is the direct Fourier imager of a station-beam imaging chip. It takes the 4-bit
+complex voltages of 256 antennas for eight fine channels from the channelizer, forms a 32 x 32
+pixel sky image for each channel, and integrates pixel power until the station's snapshot sync
+closes the integration. Each channel is steered to one of eight identical lanes. Finished images
+leave on a 64-bit stream to the packetizer, and a 32-bit APB4 slave holds the configuration and
+the calibration tables.
+
+We build it in ASAP7 for 930 ps (1.075 GHz). A timing ECO on the frozen netlist takes it to
+897 ps (1.115 GHz) for the next stepping, which clocks the imager from the channelizer's PLL.
+Both revisions are delivered. What is seen at the ports is specified in :doc:`interface`, the
+number formats and the error budget in :doc:`fixed_point`, and what the chip around the imager
+must provide in :doc:`integration`.
+
+Levels and clocks
+-----------------
+
+The design has two levels. The lane is one hardened master that the top places eight times, so
+every fix inside the lane must hold in all eight placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - level
+     - module and instances
+     - contents
+   * - top
+     - ``silverfish``
+     - ingest and steering, credit return, sync, APB bridge and configuration registers,
+       readout, and the lanes ``u_lane0`` to ``u_lane7``. About 12,000 cells. Routes on M1 to
+       M7, supply mesh up to M9.
+   * - lane
+     - ``lane #(PROCESSORS)``
+     - voltage buffer, tables, front end, processor array, power unit, image banks and control.
+       About 26,000 cells and nine macros. Routes on M1 to M5.
+
+``PROCESSORS`` (P) is 4 in the built design. Values from 3 to 6 are accepted, and the model and
+the RTL support all of them. The whole imager has about 220,000 cells (8 x 26,000 + 12,000) and
+72 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - clock
+     - period
+     - reach
+   * - ``clk``
+     - 930 ps, 897 ps after the ECO, 10 ns in scan shift
+     - every core register at both levels and every SRAM
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - APB bridge only
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The clock uncertainty is
+30 ps for setup and 8 ps for hold. Every RTL path is pipelined for 897 ps to leave the ECO little
+to do.
+
+Resets and modes
+~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``presetn`` are active low. Each passes through a ``reset_sync`` wrapper on its own
+clock: two flops with asynchronous clear, a mux that selects the raw pin when ``test_mode`` is
+high, and two ordinary flops that give the clocked reset (``core_rst_n`` and ``apb_rst_n``). The
+two ordinary flops make the assertion synchronous as well as the release. Without them, an
+asynchronous assertion reaches the synchronous-reset flops with different delays, and an APB
+request flop can capture 1 while its address bits capture 0.
+
+Every other flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. The reset to the lanes is pipelined through the central channel like the other lane-bound
+signals, with the same number of stages to every lane, and each lane registers it once at its
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - mode
+     - case analysis
+     - use
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - operation at 930 ps (897 ps after the ECO)
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - scan shift, ``clk`` and ``pclk`` at 10 ns
+
+Top-level pipeline
+------------------
+
+Ingest and credit return
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat carries eight antennas of one channel with its 8-bit tag. The ingest path and the credit
+path form one loop of six clock edges, numbered from the edge at which the channelizer launches
+the beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - edge
+     - register
+     - action
+   * - 0
+     - channelizer
+     - launches the beat
+   * - 1
+     - ``ing_*_q`` (in_reg, ``u_ingest``)
+     - captures the link at the west pins
+   * - 2
+     - ``steer_*_q`` (steer_reg)
+     - compares the tag with the channel of every running lane and registers the beat with a
+       one-hot lane select. Applies a pending sync. A beat that matches no running lane is
+       dropped and counted.
+   * - 3
+     - ``*_port_q`` in every lane
+     - registers the beat at the lane port, with ``vin_valid`` high only in the selected lane
+   * - 4
+     - voltage SRAMs and ``vin_credit`` flop
+     - writes the beat, and sets the fresh credit unless the lane withholds it. A dropped
+       beat's credit passes two registers after steer_reg and arrives at the same depth.
+   * - 5
+     - ``credit_q`` (``u_credit``)
+     - takes the OR of the fresh credits, or else one owed credit, and drives ``ing_credit``
+   * - 6
+     - channelizer
+     - samples the credit
+
+At most one beat enters per cycle. At most one fresh credit therefore exists per cycle, and the
+OR never merges two. Credits released by back-pressured or stopped lanes, and the eight initial
+credits, never share the OR. They go through the owed-credit counter beside ``credit_q``, fed by one
+release line per lane, and are sent in cycles without a fresh credit. The rules as seen at the
+pins are in :doc:`interface`.
+
+From steer_reg to the port register of the farthest lane (``u_lane3`` and ``u_lane7``) the beat
+has one cycle for about 560 um, with repeaters in the central channel and in the gaps between
+lane columns. The return from a lane's ``vin_credit`` flop to ``credit_q`` is also one cycle. We
+estimate it at about 820 ps with the top clock balanced, so it closes at 897 ps only if every top
+sink shares one latency target (see `Clocking`_). ``credit_q`` must be clocked with the port
+registers, but it may sit east of the west strip in the central channel, because its output has
+35% of the period to reach the pin.
+
+Configuration and sync
+~~~~~~~~~~~~~~~~~~~~~~
+
+The APB bridge sits at the north end of the west strip on ``pclk``. A request crosses to ``clk``
+by a four-phase handshake through ``sync_cell`` instances, with address, write data, write flag
+and strobes held stable while the request is high. The core side holds every configuration
+register and drives the lane configuration bus (``cfg_*``) along the central channel. The bus
+has the same number of stages to every lane, and ``cfg_run`` has the same depth as ``cfg_req``,
+so an access always sees the lane state that earlier accesses left.
+
+A new run bit reaches the lane port in no more stages than a beat takes from steer_reg to the
+lane's buffer write. A started lane therefore never receives a beat before it knows it is
+running.
+
+``snap_sync`` is registered at the north-west pin and latched as ``sync_pending``. The top keeps
+the 16-bit integration number ``intg``. The pending sync is applied at steer_reg to the next first
+beat of the round-start channel, and every first beat carries ``intg`` to the lanes on
+``sync_intg``. All lanes thus change integration at the same time sample, wherever the pulse falls
+in the ingest round.
+
+Readout
+~~~~~~~
+
+The readout unit in the east strip serves the lanes with a finished image in round-robin order.
+It sends ``img_req`` and ``img_addr`` along the central channel, and the lane data returns on a
+registered chain with one stage per lane column. The return latency therefore differs by column. To
+keep packets apart on that chain, the unit starts a packet only after every read of the previous
+one has returned, which costs about 10 cycles per 513-word packet. It issues a read only when its
+output FIFO has room for every read in flight, and ``rd_ready`` can stop the stream at any word.
+
+Lane pipeline
+-------------
+
+A lane processes one snapshot at a time. The 1,024 pixels are taken in segments of P consecutive
+pixels in raster order (n = 32 x row + column), and for every segment all 256 antennas stream
+through the array, one antenna per cycle. A snapshot therefore takes ceil(1024/P) x 256 cycles.
+The stream runs without a gap across segments and snapshots while the next snapshot is complete
+in the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - port registers
+     - ``*_port_q`` on every input, within a few microns of the pins. Beats reach them at
+       edge 3.
+   * - voltage buffer
+     - eight 32-word slots in ``u_volt_lo`` (antennas 0 to 3 of a beat) and ``u_volt_hi``
+       (antennas 4 to 7), address slot x 32 + beat. The ingest write has priority. The stream
+       reads eight antennas per access into a read-ahead queue that covers a 32-beat burst to
+       this lane. Ingest never slows the stream.
+   * - stream control
+     - slot bookkeeping, segment and antenna counters, table and phasor reads, and the segment
+       flags
+   * - front end
+     - gain multiply w = g x v, then seed multiply x = w x Z with the antenna's running phasor
+       Z. Computes the next Z and writes it back to the register file.
+   * - processor array
+     - P pixel processors in a line (see below)
+   * - power unit
+     - I\ :sup:`2` + Q\ :sup:`2`, right shift by ``cfg_shift``, saturation to 32 bits, and the
+       read-modify-write into the image bank that the flags name
+   * - image store
+     - two banks of two 256 x 64 SRAMs. One bank accumulates while the other is read out.
+   * - control
+     - bank swap, framing, credit and release logic, counters, register window, clock gate
+       enables
+
+SRAM read data arrives 218 ps after the clock in the typical view, 240 ps with the 10% derate,
+so read data is registered before any logic uses it.
+
+Segment flags travel with the data through the front end, the array and the power unit. They are
+the first and last antenna, the segment start pixel, the row-start positions, the valid mask, the
+image bank and the write-or-add bit. The valid mask clears the slots past pixel 1023 in the last
+segment when P does not divide 1,024, and the power unit writes no invalid slot. Because the bank
+and the write bit travel with each segment, results still in flight from one snapshot land in
+the bank of that snapshot after the stream has moved to the next image.
+
+Pixels n and n + 2 share an image word, and two results of one segment can fall in the same word
+(at P = 4, the first and third pixel of every segment, and the second and fourth). The power unit keeps both updates, and
+the second read of a word returns the first write.
+
+A new image starts when the stream begins a snapshot whose integration number differs from the
+open image's, or when the lane has no open image. The first snapshot of an image writes its
+pixels and later ones add. The closed image is flagged for readout only after its last power
+write has retired. The rules at the ports are in :doc:`interface`.
+
+Processor array
+~~~~~~~~~~~~~~~
+
+Processor k adds its phasor into its pixel's 24-bit accumulators and passes the phasor to
+processor k + 1, rotated by the antenna's 10-bit step C, or by W where the next pixel starts a
+row. Data, steps and segment flags all move from neighbor to neighbor, and nothing is broadcast.
+This is the locally recursive form of the matrix-vector product in "Towards real time
+implementation of reconstructive signal processing algorithms using systolic arrays
+coprocessors", Section 2, where the operand that a direct mapping would broadcast to every
+processor is passed through each neighbor instead. No net spans the array and no driver grows
+with P. This matters in a lane that is dense with multipliers and surrounded by nine macros.
+
+At the last antenna of a segment each processor moves its sums into a result register, and the
+results shift out along the array to the power unit while the next segment accumulates.
+
+Phasor recursion
+~~~~~~~~~~~~~~~~
+
+For antenna a the phasor of pixel (row, column) is the phasor of pixel 0 times
+C\ :sup:`column` times R\ :sup:`row`, where C is the column step and R the row step. The lane never evaluates powers at
+run time. The tables hold the products it needs:
+
+- S0, the exact phasor at pixel 0, and S16, the exact phasor at the first segment start at or
+  after pixel 512 (row 16).
+- K = C\ :sup:`P`, the step from one segment start to the next in the same row, and
+  KW = C\ :sup:`P-32` x R, the step when it crosses a row end.
+- C, the step to the next pixel, and W = C\ :sup:`-31` x R, the step to the first pixel of the
+  next row.
+
+Z is the phasor at the first pixel of the current segment. It is reloaded from S0 at segment 0
+and from S16 at segment ceil(512/P), and otherwise stepped by K or KW. Inside a segment the array
+steps by C or W. The 16-bit recursion therefore runs at most ceil(512/P) - 1 steps between reloads, and the 10-bit recursion at most P - 1 steps. The W logic is left out by the parameter at
+P = 4, where no segment crosses a row.
+
+S16, K and KW depend on P, and the tables are generated for the built value. The formats, the
+rounding of every product, the step counts for each P and the error against a floating-point DFT
+are given in :doc:`fixed_point`.
+
+Memories
+--------
+
+Every macro is behind an RTL wrapper, and every wrapper gates its macro clock on the access
+enable with a ``clock_gate`` instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - instances
+     - macro
+     - size (um)
+     - contents
+   * - ``u_volt_lo``, ``u_volt_hi``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - voltage buffer, eight snapshots
+   * - ``u_gain_seed``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - g, S0, S16, C and W per antenna
+   * - ``u_step``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - K and KW per antenna
+   * - ``u_phasor``
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - running phasors Z, two antennas per word, separate read and write ports
+   * - ``u_image0`` to ``u_image3``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - image bank b in ``u_image{2b}`` (even pixels) and ``u_image{2b+1}`` (odd pixels), two
+       pixels per word
+
+Pixel n of a bank is in SRAM n mod 2, word n / 4 (rounded down), half (n / 2) mod 2. The tables
+are written through the register window only while the lane is stopped, and read by the stream
+only while it runs. The two never meet. The power unit writes only the accumulating bank and
+the readout reads only the finished one. The register file writes Z back 256 cycles before the
+same antenna is read again.
+
+The fakeram Liberty views are typical only. Their timing gets the 10% derate, and every figure
+that rests on them is an estimate. The register file's shipped Verilog model has the wrong ports,
+so the project keeps its own model with the pin names of the LEF. The fakeram models OR the write
+data into the array, and sign-off simulates a corrected model.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is a 2:1 rectangle in the slot between the channelizer (west) and the packetizer (east).
+The lanes stand in two rows of four around a central horizontal channel. Lanes 0 to 3 form the
+south row in R0, lanes 4 to 7 the north row mirrored about the x axis (MX). The port edge
+of every lane faces the central channel, and lane c + 4 sits above lane c. With the origin at the
+south-west corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - region
+     - extent (um)
+     - contents
+   * - west strip
+     - x 0 to 25
+     - in_reg and steering, the credit register and owed counter, ``snap_sync`` register, the
+       APB bridge and configuration registers at its north end
+   * - lane column c (c = 0 to 3)
+     - x 25 + 142c to 155 + 142c
+     - ``u_lane{c}`` at y 0 to 143, ``u_lane{c+4}`` at y 155 to 298
+   * - gaps between columns
+     - 12 wide
+     - repeaters, readout chain stages, clock taps
+   * - central channel
+     - y 143 to 155
+     - beat bus, configuration bus, sync, credit OR and release lines, readout chain, reset
+       pipeline, clock trunk
+   * - east strip
+     - x 581 to 596
+     - readout unit, output FIFO and ``rd_*`` registers
+
+The outline follows from the lane. With lane width w and height h, the width is 4w + 3 x 12 +
+25 + 15 and the height 2h + 12. The top stays 2:1 when h = w + 13. The lane of about 130 x 143
+um gives 596 x 298 um. The floorplan script rescales both from the lane's measured area and keeps
+the channels at the specification's limit of 12 um at most.
+
+The channel holds about 250 M4 tracks and 187 M6 tracks across its 12 um. Buses that do not fit
+run over the lanes on M6 and M7, which the lanes leave free, with their repeaters in the gaps.
+
+Lane master
+~~~~~~~~~~~
+
+The lane is about 130 x 143 um with its port edge to the north, at 54% utilization counting
+cells, taps and macros. The fakeram pins lie on the west edge of each macro, and the orientations
+below turn every macro's pins toward the logic it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - place
+     - macros
+     - orientation and neighbors
+   * - west column
+     - ``u_gain_seed`` at the north, ``u_step`` below
+     - MY, pins facing east toward the front end
+   * - east column
+     - ``u_volt_lo`` and ``u_volt_hi`` at the north end under the ``vin_*`` pins,
+       ``u_phasor`` below them
+     - R0, pins facing west
+   * - south band between the columns
+     - ``u_image0`` to ``u_image3`` in two pairs
+     - each pair MY and R0 with a shared pin channel between them, under the power unit
+
+The front end sits by the west column and the processor array runs east from it, with the power
+unit at its east end above the image SRAMs. On the port edge, ``cfg_*`` pins lie above the west
+column, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` at the middle, ``img_*`` above the image
+path, and ``vin_*`` with ``sync_intg`` at the east end. The ``scan_in`` and ``scan_out`` pins are
+on the south edge. The 285 pins of the port edge leave 0.46 um for each pin, against a 48 nm track
+pitch on M5. Macro halos leave room for the hold buffers on macro pins. The script writes the
+floorplan, pins, macros and halos as queries on the database from the lane's measured area.
+
+Clocking
+--------
+
+At the top, ``clk`` runs from its west pin along the central channel to the channel centre, and
+from there a balanced tree reaches the four column taps and both strips. A trunk fed from the
+west would leave the east strip about 250 ps late against the port-register skew limit (5% of the
+period or 30 ps), and would push the credit return from ``u_lane3`` past 1,000 ps. Every top sink
+therefore has one latency target, the latest lane tap plus the lane's insertion delay. The west
+and east port registers and the lane registers agree within that limit. The tree is the same for
+both revisions.
+
+Inside the lane one tree runs from the ``clk`` pin at the middle of the port edge. The SRAM clock
+pins are on the register tree, behind their clock gates, and are balanced with the registers.
+``pclk`` has its own small tree in the bridge at the north end of the west strip.
+
+Every clock gate is a ``clock_gate`` wrapper around an ICG cell whose test enable is ``scan_en``.
+Besides the SRAM clocks, register banks with a clear enable (the power pipeline, the result chain,
+configuration staging) may be gated.
+
+Power grid
+----------
+
+The lane has M1/M2 rails along its cell rows and vertical M5 straps, which are its supply pins.
+The macro supply pins on M4 connect to the M5 straps. Nothing in the lane's grid is above M5, so
+M6 and M7 over the lanes stay for the top.
+
+The top has an M8/M9 mesh over the whole outline, with M6/M7 straps down to the lanes' M5 pins
+and to the rails of the strips and the channel. Its feed points model the chip's bump array, each
+rail a bump every 50 um, with a feed point on the M9 strap under each bump. :doc:`integration`
+states that assumption.
+
+The drops of the two levels add, and the specification's limit of 2.5% static IR drop per rail is
+shared as 0.8% in the lane and 1.7% at the top. Each macro counts its specification power, 2.5 mW
+for a 256 x 64 or 256 x 128 macro and 1.5 mW for a smaller one, as its whole power. The fakeram
+Liberty views carry placeholder internal power (1.345 pJ per clock edge), and sign-off adds the
+specification figure to what Liberty states. The flow and sign-off therefore read a run-time copy
+of each macro's Liberty without its power groups, made outside the repository by a committed
+script.
+
+Scan
+----
+
+Full scan uses mux-D flops. Every lane has four chains, and chains never leave a lane. The top
+has three, two on ``clk`` and one on ``pclk``. At the top, ``scan_in[4l+c]`` and
+``scan_out[4l+c]`` are chain c of lane l, bits 32 and 33 the top chains on ``clk`` and bit 34 the
+top chain on ``pclk``. The RTL ties every ``scan_out`` to 0 and the flow stitches the chains.
+``test_mode`` bypasses the reset synchronizers, and no chain ends on the first stage of a
+synchronizer.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A snapshot takes ceil(1024/P) x 256 cycles, and a lane supports a snapshot rate of one over that
+time. The requirement is 12 kS/s per channel.
+
+=====  ========  ====================  =============  =============
+P      segments  cycles per snapshot   at 930 ps      at 897 ps
+=====  ========  ====================  =============  =============
+3      342       87,552                12.3 kS/s      12.7 kS/s
+4      256       65,536                16.4 kS/s      17.0 kS/s
+5      205       52,480                20.5 kS/s      21.2 kS/s
+6      171       43,776                24.6 kS/s      25.5 kS/s
+=====  ========  ====================  =============  =============
+
+At P = 4 and 930 ps a lane is busy 73% of a 12 kS/s sample period (65,536 of 89,606 cycles).
+P = 3 still meets the requirement with 2% to spare.
+
+The link carries 256 beats per time sample for the eight channels. At the fastest lane rate that
+is 4.2 million beats per second at 16.4 kS/s, under 0.4% of one beat per cycle.
+
+The readout of one integration from all eight lanes takes 8 x (513 + 10) = 4,184 cycles with
+``rd_ready`` high. That is 6.4% of the shortest integration (one snapshot), and a lane never
+waits for its bank while ``rd_ready`` stays high.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - figure
+     - derivation
+   * - macro area per lane
+     - 5,899 um\ :sup:`2`
+     - 2 x 351.1 + 1,404.5 + 5 x 702.2 + 280.9
+   * - lane core
+     - 18,590 um\ :sup:`2`
+     - 130 x 143
+   * - cells and taps at 54%
+     - 4,140 um\ :sup:`2`
+     - 0.54 x 18,590 - 5,899, about 0.16 um\ :sup:`2` for each of 26,000 cells
+   * - top outline
+     - 596 x 298 um
+     - see `Top`_
+
+The lane size is rescaled from the measured cell area A\ :sub:`c` as a core of
+(5,899 + A\ :sub:`c`) / 0.54 with h = w + 13.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The specification's port limits give the delay outside the block. The rest of the period is what
+the block has between pin and register, before uncertainty, OCV and setup. The budgets scale with
+the period in the ECO revision, except the APB and shift budgets, whose clocks do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - interface
+     - outside
+     - inside at 930 ps
+     - inside at 897 ps
+   * - ingest in and ``ing_credit`` out
+     - 65% each way
+     - 325.5 ps
+     - 314.0 ps
+   * - readout stream
+     - 40% each way
+     - 558.0 ps
+     - 538.2 ps
+   * - ``snap_sync``
+     - 50%
+     - 465.0 ps
+     - 448.5 ps
+   * - APB
+     - 4.0 ns of ``pclk``
+     - 6.0 ns
+     - 6.0 ns
+   * - test ports in ``shift``
+     - 50% of 10 ns
+     - 5.0 ns
+     - 5.0 ns
+
+The ingest budget of 35% of the period from pin to in_reg leaves no room for logic. We place in_reg
+at the west pins. The same 35% is all that ``credit_q`` has to reach its pin.
+
+Every lane port is registered within a few microns of its pin, so a cycle that crosses the level
+boundary is almost all wire at the top. We give the top 75% and the lane 25% of each such cycle.
+The lane's constraints set 75% of the period as input and output delay on every lane port but
+``clk``.
+
+=================  ==========  ==========
+share              at 930 ps   at 897 ps
+=================  ==========  ==========
+top, 75%           697.5 ps    672.8 ps
+lane, 25%          232.5 ps    224.3 ps
+=================  ==========  ==========
+
+The six edges of the credit loop bound the credit latency at 6 cycles. A channelizer that
+registers the credit spends it on a beat at edge 7. Each credit then comes back every 7 cycles, and
+the link's 8 credits keep one beat per cycle with one cycle to spare. A lane returns a credit
+fresh only while at least 8 words stay free after the write. The free words then always cover
+every beat that the link can still have in flight.
+
+Cells, threshold voltage and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - limit
+     - lane
+     - top
+   * - planned cells
+     - 26,000
+     - 12,000
+   * - SLVT cells at the specification's cap of 28%
+     - at most 7,280
+     - at most 3,360
+   * - static IR drop per rail, share of the 2.5%
+     - 0.8%
+     - 1.7%
+   * - macro power
+     - 19.5 mW (6 x 2.5 + 3 x 1.5)
+     - 156 mW for the eight lanes
+
+The SLVT counts follow the measured cell count of each level.
+
+Revisions
+---------
+
+The base revision signs off at 930 ps. After netlist freeze the ECO revision is a sequence of
+scripts on the routed database of the base, each proved equivalent to the frozen netlist. RTL,
+floorplan, macros, pins, clock tree and scan order stay as they are. A round may resize cells,
+swap threshold voltage within the SLVT cap, add or remove buffers and move cells by up to 5 um,
+and it touches at most 4% of each level's instances (about 1,040 in the lane and 480 at the top
+at the planned counts). The ECO revision signs off at 897 ps with every base target held.
