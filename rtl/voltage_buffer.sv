@@ -40,8 +40,11 @@ module voltage_buffer #(
   logic [15:0] slot_intg_q [8];
   logic [8:0]  used_words;
 
+  logic        head_started;
+
+  // The slot under the stream counts as used but not as waiting.
   assign used_words     = {complete_q, open_beats_q};
-  assign complete_slots = complete_q;
+  assign complete_slots = complete_q - 4'(head_started);
 
   // A credit is fresh only if 8 words stay free after the write. A first beat always leaves
   // at least 31 free, because it opens a slot or restarts the open one.
@@ -105,6 +108,7 @@ module voltage_buffer #(
   logic        read_issue;
   logic        read_pending_q;
 
+  assign head_started = (read_word_q != 5'd0) | (read_segment_q != 10'd0);
   assign read_issue  = run & ~write_beat & (complete_q != 4'd0) & (queue_used_q != 3'(QUEUE_DEPTH));
   assign retire_slot = read_issue & (read_word_q == 5'd31) & (read_segment_q >= LAST_SEGMENT_BASE);
 
