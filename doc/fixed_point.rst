@@ -45,7 +45,7 @@ plus infinity for either sign, and ``wrapN`` for the two's complement wrap to N 
 product ``(a, b) × (c, d) = (ac - bd, ad + bc)`` is formed exactly, then each part is rounded
 once and wrapped.
 
-- Front end: ``w = wrap16(g × v)`` and ``x = wrap16(rnd(w × Z, 15))``.
+- Front end: ``w = g × v``, exact in 17 bits, and ``x = wrap16(rnd(w × Z, 15))``.
 - Array: ``y_0 = x`` and ``y_(k+1) = wrap16(rnd(y_k × M, 8))``. ``M`` is ``W`` when pixel
   ``sP + k + 1`` starts a row (a multiple of 32) and ``C`` otherwise. At P = 4 no segment
   crosses a row, so ``M`` is always ``C``.
@@ -126,8 +126,8 @@ within 1 ± 0.0028 after rounding, ``|K|`` and ``|KW|`` within 1 ± 0.00005.
 
 - ``w``: ``|gI·vI - gQ·vQ|`` is at most 2048·8 + 2047·8 = 32,760, and ``gI·vQ + gQ·vI`` lies
   between -32,752 and +32,768. The top value is reached only by ``g = -1 - j`` (both parts
-  -2048) with ``v = -8 - 8j``, so that single input is the one case in which ``w`` does not fit
-  16 bits. No calibration gain comes near it, because ``|g|`` is then √2.
+  -2048) with ``v = -8 - 8j``, so that single input is the one case in which ``w`` needs a 17th
+  bit. We keep ``w`` exact in 17 bits, so it never overflows.
 - ``x``: since ``|v|`` is at most 8√2, ``|x|`` is at most ``11,585·|g|·|Z|`` LSB. It overflows
   only when ``|g|·|Z|`` exceeds 2.83. Our tables allow about 11,400 of 32,767, and 8,960 was
   measured. Only a table far outside the physical range (a gain near √2, or a phasor far off
@@ -148,9 +148,8 @@ Decisions
 
 The arithmetic rules leave four points open, and we settle them as follows.
 
-- ``w`` is wrapped to 16 bits. This is the exact product for every input except the one above,
-  which wraps to -32,768. The RTL must hold ``w`` in 16 bits and wrap the same way. Software
-  must not load a gain with both parts at -2048, and the bench data never contain one.
+- ``w`` is held exact in 17 bits, so the one input above gives +32,768 and not a wrapped
+  value. The seed multiplier takes the 17-bit ``w``.
 - I and Q of a complex product are each rounded once, from the exact sums of products. No
   partial product is rounded.
 - The power shift is a floor shift of the 48-bit sum, and the 32-bit saturation follows it.

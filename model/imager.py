@@ -129,7 +129,7 @@ def sky_voltages(tables, zuse, volt_i, volt_q, processors):
     base = np.arange(segments) * processors
 
     # front end
-    w = cmul((tables["gain_i"], tables["gain_q"]), (volt_i, volt_q), 0, 16)
+    w = cmul((tables["gain_i"], tables["gain_q"]), (volt_i, volt_q), 0, 17)
     y = cmul(w, zuse, 15, 16)
 
     # processor array

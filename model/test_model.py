@@ -51,16 +51,17 @@ def test_rounding_and_wrap():
     assert rnd(3, 1) == 2 and rnd(-3, 1) == -1 and rnd(-2, 1) == -1
     assert wrap(32768, 16) == -32768 and wrap(-32769, 16) == 32767 and wrap(5, 16) == 5
 
-    # w fits 16 bits except for wQ at g = v = -1 - 1j (full-scale negative in both parts)
+    # w is exact: it needs a 17th bit only for wQ at g = v = -1 - 1j
     extremes = np.array([-2048, -2047, 0, 2046, 2047])
     volts = np.arange(-8, 8)
     g_i, g_q, v_i, v_q = np.meshgrid(extremes, extremes, volts, volts, indexing="ij")
     exact_i = g_i * v_i - g_q * v_q
     exact_q = g_i * v_q + g_q * v_i
-    w_i, w_q = cmul((g_i, g_q), (v_i, v_q), 0, 16)
-    overflow = (w_i != exact_i) | (w_q != exact_q)
-    assert overflow.sum() == 1
-    assert exact_q[overflow][0] == 32768 and g_i[overflow][0] == g_q[overflow][0] == -2048
+    w_i, w_q = cmul((g_i, g_q), (v_i, v_q), 0, 17)
+    assert (w_i == exact_i).all() and (w_q == exact_q).all()
+    beyond = (exact_i > 32767) | (exact_q > 32767) | (exact_i < -32768) | (exact_q < -32768)
+    assert beyond.sum() == 1
+    assert exact_q[beyond][0] == 32768 and g_i[beyond][0] == g_q[beyond][0] == -2048
 
 
 def test_recursion_tracks_exact_phasors():
