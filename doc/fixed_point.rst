@@ -27,7 +27,7 @@ signal                              bits      LSB            source
 ``S0``, ``S16``, ``K``, ``KW``      16        2^-14          tables (1.0 = 16384)
 ``C``, ``W``                        10        2^-8           gain/seed table (1.0 = 256)
 ``Z``                               16        2^-14          running phasor register file
-``w``                               16        2^-11          ``g × v``
+``w``                               17        2^-11          ``g × v``
 ``x``                               16        2^-10          ``w × Z``
 ``y_k``                             16        2^-10          weighted phasor in processor k
 ``acc``                             24        2^-10          pixel sky voltage

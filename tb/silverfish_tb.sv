@@ -28,7 +28,6 @@ module silverfish_tb;
   localparam int BEATS = 32;
   localparam int SNAPSHOT_LINES = 64 * BEATS;
   localparam int WORKLOAD_CHANNEL = 16;
-  localparam int REQUIRED_SNAPSHOT_CYCLES = 65536;
   localparam int UNIT_SHIFT = 9;
   localparam int UNIT_ANTENNAS = 16;
   localparam int LOUD = 64;                 // snapshots made by the bench, see load_files
@@ -164,6 +163,9 @@ module silverfish_tb;
 
   // RUN STATE
   string  test_name = "";
+  string  cases = "tests/cases";          // +cases, folder of the bench data
+  int     processors = 4;                 // +processors, PROCESSORS of the lanes as built
+  longint required_snapshot_cycles = 65536;
   int     errors = 0;
   longint first_error_cycle = -1;
   longint watchdog_cycles = 64'd2_000_000;
@@ -569,18 +571,19 @@ module silverfish_tb;
 
     task automatic load_files();
       string files[5];
-      files = '{"tests/cases/volt.hex", "tests/cases/gain_seed.hex", "tests/cases/step.hex",
-                "tests/cases/shift.hex", "tests/cases/workload_images.hex"};
-      foreach (files[i])
+      files = '{"volt.hex", "gain_seed.hex", "step.hex", "shift.hex", "workload_images.hex"};
+      foreach (files[i]) begin
+        files[i] = {cases, "/", files[i]};
         if (!readable(files[i])) begin
           fail($sformatf("cannot read %s", files[i]));
           finish_run();
         end
-      $readmemh("tests/cases/volt.hex", volt);
-      $readmemh("tests/cases/gain_seed.hex", gain_seed);
-      $readmemh("tests/cases/step.hex", step);
-      $readmemh("tests/cases/shift.hex", shift_file);
-      u_sink.load_images("tests/cases/workload_images.hex");
+      end
+      $readmemh(files[0], volt);
+      $readmemh(files[1], gain_seed);
+      $readmemh(files[2], step);
+      $readmemh(files[3], shift_file);
+      u_sink.load_images(files[4]);
       shift = int'(shift_file[0]);
       for (int p = 0; p < 24; p++)
         if (u_sink.images[p * 513][63:56] != 8'hA5) begin
@@ -643,7 +646,7 @@ module silverfish_tb;
       apb_check(INTEGRATION_ADDRESS, 32'h0000_0004, 32'hFFFF_FFFF);
 
       // packets
-      wait_packets(7 * 65536);
+      wait_packets(7 * required_snapshot_cycles);
       $display("FIGURE workload_end_ns %0d", longint'($realtime));
 
       // Cycles per snapshot are taken from packet arrivals. A lane's integration A closes as
@@ -660,9 +663,11 @@ module silverfish_tb;
         if (first_to_second * 3 != second_to_third * 2)
           note($sformatf("lane %0d: snapshot time differs between integrations", l));
       end
+      // Compare for equality, since the streaming time is exact and a run told the wrong
+      // PROCESSORS must fail.
       snapshot_cycles = int'(worst);
-      if (worst > REQUIRED_SNAPSHOT_CYCLES)
-        fail($sformatf("%0d cycles per snapshot with all lanes busy, required %0d", worst, REQUIRED_SNAPSHOT_CYCLES));
+      if (worst != required_snapshot_cycles)
+        fail($sformatf("%0d cycles per snapshot with all lanes busy, expected %0d", worst, required_snapshot_cycles));
 
       // counters
       for (int l = 0; l < LANES; l++) begin
@@ -1450,7 +1455,16 @@ module silverfish_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("silverfish_tb: test %s, clk period %0.3f ns", test_name, period_ns);
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    if (!$value$plusargs("processors=%d", processors))
+      processors = 4;
+    required_snapshot_cycles = (1024 + processors - 1) / processors * 256;
+    $display("silverfish_tb: test %s, clk period %0.3f ns, cases %s, %0d processors", test_name, period_ns, cases, processors);
+    if (processors < 3 || processors > 6) begin
+      fail($sformatf("+processors=%0d is outside 3 to 6", processors));
+      finish_run();
+    end
     bench = new;
     bench.load_files();
     case (test_name)
