@@ -1,0 +1,52 @@
+# Silverfish-DFI: model, bench, sign-off and the flow of both levels.
+SHELL := /bin/bash
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR ?= /tmp
+
+.PHONY: all model-test cases cases-check bench ci-function mutants early signoff ci clean
+
+all: signoff
+
+include flow/lane.mk
+include flow/silverfish.mk
+
+# MODEL AND BENCH DATA
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+# The committed bench data must be what the generator writes today.
+cases-check:
+	rm -rf build/cases-check
+	$(PYTHON) model/generate_cases.py --processors 4 --output build/cases-check
+	diff -r -q build/cases-check tests/cases
+
+# SIGN-OFF OF THE FUNCTION
+bench:
+	signoff run signoff/silverfish.toml --only lock,design,bench --out build/signoff/bench
+
+ci-function:
+	signoff run signoff/silverfish.toml --only lock,design,bench --out build/signoff/ci-function
+
+early: lane-early top-early
+
+signoff: lane-finish top-finish
+	signoff run signoff/lane.toml
+	signoff run signoff/silverfish.toml
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/*
+
+# OTHER ARRAY SIZES
+# The sign-off bench cannot override PROCESSORS, so these runs build a copy of the RTL with
+# another default and check the workload against the model at that size.
+.PHONY: model-p3 model-p5 model-p6
+model-p3 model-p5 model-p6: model-p%: bench
+	scripts/run_processors.sh $*
