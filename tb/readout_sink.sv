@@ -21,9 +21,11 @@ module readout_sink (
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_NEVER  = 2;
+  localparam int READY_COUNT  = 3;   // high until ready_allowance words have moved
 
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
+  int ready_allowance = 0;
 
   // MODEL IMAGES
   logic [63:0] images [IMAGE_LINES];
@@ -187,6 +189,7 @@ module readout_sink (
     case (ready_mode)
       READY_RANDOM: rd_ready = ($urandom_range(99) < ready_percent);
       READY_NEVER: rd_ready = 1'b0;
+      READY_COUNT: rd_ready = (ready_allowance > 0);
       default: rd_ready = 1'b1;
     endcase
 
@@ -210,6 +213,8 @@ module readout_sink (
       end
 
       if (rd_valid && rd_ready) begin
+        if (ready_mode == READY_COUNT)
+          ready_allowance--;
         if (!in_packet) begin
           take_header(rd_data, rd_last);
           in_packet = 1'b1;

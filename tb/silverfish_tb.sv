@@ -32,6 +32,7 @@ module silverfish_tb;
   localparam int UNIT_ANTENNAS = 16;
   localparam int LOUD = 64;                 // snapshots made by the bench, see load_files
   localparam int LOUDER = 65;
+  localparam int BRIGHT = 66;
 
   // CLOCKS AND RESETS
   real         period_ns = 0.93;          // +period_ns, applied to every phase that is measured
@@ -155,7 +156,7 @@ module silverfish_tb;
   );
 
   // BENCH DATA
-  logic [63:0]  volt      [SNAPSHOT_LINES + 2 * BEATS];   // snapshots 64 and 65 are made by the bench
+  logic [63:0]  volt      [SNAPSHOT_LINES + 3 * BEATS];   // snapshots 64 to 66 are made by the bench
   logic [127:0] gain_seed [256];
   logic [63:0]  step      [256];
   logic [7:0]   shift_file [1];
@@ -350,6 +351,15 @@ module silverfish_tb;
         u_sink.report_missing();
     endtask
 
+    // Waits until the sink has taken the words it was allowed, then lets the stream settle.
+    task automatic wait_words_taken(longint timeout);
+      longint start;
+      start = cycle;
+      while (u_sink.ready_allowance != 0 && cycle < start + timeout)
+        wait_cycles(4);
+      wait_cycles(64);
+    endtask
+
     task automatic wait_register(logic [15:0] address, logic [31:0] value, longint timeout);
       longint start;
       logic [31:0] data;
@@ -380,20 +390,23 @@ module silverfish_tb;
       channelizer_rst_n = 1'b1;
     endtask
 
-    // The 8 initial credits may come at any time after the 64-cycle hold, one per cycle.
+    // The first initial credit is launched 64 to 72 edges after the first edge that samples
+    // rst_n high, and the 8 come one per cycle. rst_n rises in cycle reset_release_cycle, so
+    // that edge ends it, and a credit seen in cycle m was launched by edge m.
     task automatic check_initial_credits(bit alone);
+      longint launch_edges;
       while (u_channelizer.received < 8 && cycle < reset_release_cycle + 200)
         @(negedge clk);
       if (u_channelizer.received < 8) begin
         fail($sformatf("%0d of 8 initial credits arrived", u_channelizer.received));
         return;
       end
-      if (u_channelizer.first_credit_cycle < reset_release_cycle + 64)
-        fail($sformatf("first credit %0d cycles after the core reset ended", u_channelizer.first_credit_cycle - reset_release_cycle));
+      launch_edges = u_channelizer.first_credit_cycle - reset_release_cycle - 1;
+      if (launch_edges < 64 || launch_edges > 72)
+        fail($sformatf("first initial credit launched %0d edges after the first edge with rst_n high, expected 64 to 72", launch_edges));
       if (alone && u_channelizer.last_credit_cycle != u_channelizer.first_credit_cycle + 7)
         fail($sformatf("initial credits spread over %0d cycles", u_channelizer.last_credit_cycle - u_channelizer.first_credit_cycle + 1));
-      note($sformatf("initial credits from %0d cycles after the core reset ended",
-                     u_channelizer.first_credit_cycle - reset_release_cycle));
+      note($sformatf("first initial credit launched %0d edges after the first edge with rst_n high", launch_edges));
     endtask
 
     // BEATS
@@ -453,60 +466,70 @@ module silverfish_tb;
     endtask
 
     // UNIT TABLE
-    // Antennas 0 to 15 get gain 0.5 with unit seeds and steps, antenna 1 a step of j from
-    // pixel to pixel, and every other antenna gain 0. Every product is then exact, so an image
-    // follows from the first two beats of each snapshot and the bench computes it. The table
-    // takes about 340 writes, where the model's takes 1,538.
-    function automatic logic [127:0] unit_entry(logic [9:0] step_i, logic [9:0] step_q);
-      return {step_q, step_i, step_q, step_i, 16'd0, 16'd16384, 16'd0, 16'd16384, 12'd0, 12'd1024};
+    // Antennas 0 to 15 get gain 0.5 and the others gain 0.75, all with unit seeds and steps,
+    // and antenna 1 a step of j from pixel to pixel. Every product is then exact, so a voltage
+    // v adds 512v or 768v to each pixel's sum, and the bench computes the image. Only staging
+    // words that change are written again, so the table takes about 520 writes, where the
+    // model's takes 1,538.
+    function automatic logic [127:0] unit_entry(int antenna);
+      logic [9:0]  step_i;
+      logic [9:0]  step_q;
+      logic [11:0] gain;
+      step_i = (antenna == 1) ? 10'd0 : 10'd256;
+      step_q = (antenna == 1) ? 10'd256 : 10'd0;
+      gain = (antenna < UNIT_ANTENNAS) ? 12'd1024 : 12'd1536;
+      return {step_q, step_i, step_q, step_i, 16'd0, 16'd16384, 16'd0, 16'd16384, 12'd0, gain};
     endfunction
 
     task automatic load_unit_tables();
       logic [127:0] entry;
+      logic [127:0] staged;
       apb_write(broadcast_address(TABLE_INDEX), 32'd0);
-      for (int a = 0; a < UNIT_ANTENNAS; a++) begin
-        entry = (a == 1) ? unit_entry(10'd0, 10'd256) : unit_entry(10'd256, 10'd0);
+      for (int a = 0; a < 256; a++) begin
+        entry = unit_entry(a);
         for (int w = 0; w < 4; w++)
-          apb_write(broadcast_address(GAIN_SEED + w), entry[32 * w +: 32]);
+          if (a == 0 || w == 3 || entry[32 * w +: 32] != staged[32 * w +: 32])
+            apb_write(broadcast_address(GAIN_SEED + w), entry[32 * w +: 32]);
+        staged = entry;
       end
-      for (int w = 0; w < 3; w++)
-        apb_write(broadcast_address(GAIN_SEED + w), 32'h0);
-      for (int a = UNIT_ANTENNAS; a < 256; a++)
-        apb_write(broadcast_address(GAIN_SEED + 3), 32'h0);
       apb_write(broadcast_address(TABLE_INDEX), 32'd0);
       apb_write(broadcast_address(STEP), 32'h0000_4000);
-      for (int a = 0; a < UNIT_ANTENNAS; a++)
+      for (int a = 0; a < 256; a++)
         apb_write(broadcast_address(STEP + 1), 32'h0000_4000);
-      apb_check(lane_address(7, TABLE_INDEX), 32'(UNIT_ANTENNAS), 32'hFFFF_FFFF);
+      apb_check(lane_address(7, TABLE_INDEX), 32'd0, 32'hFFFF_FFFF);
     endtask
 
-    // Power of one pixel for one snapshot, before saturation: antenna 1 turns by j from one
-    // processor to the next, the others stay in phase.
-    function automatic longint unit_power(int snapshot, int pixel, int lane_shift);
+    // Power of pixels n with n mod 4 = phase for one snapshot, before saturation: antenna 1
+    // turns by j from one processor to the next, the others stay in phase.
+    function automatic longint unit_power(int snapshot, int phase, int lane_shift);
       longint beat;
+      longint weight;
       longint part_i;
       longint part_q;
       longint sum_i;
       longint sum_q;
       sum_i = 0;
       sum_q = 0;
-      for (int a = 0; a < UNIT_ANTENNAS; a++) begin
+      for (int a = 0; a < 256; a++) begin
         beat = longint'(volt[snapshot * BEATS + a / 8] >> (8 * (a % 8)));
+        weight = (a < UNIT_ANTENNAS) ? 512 : 768;
         part_i = beat & 15;
         part_q = (beat >> 4) & 15;
         if (part_i >= 8)
           part_i = part_i - 16;
         if (part_q >= 8)
           part_q = part_q - 16;
-        if (a != 1 || pixel % 4 == 0) begin
+        part_i = part_i * weight;
+        part_q = part_q * weight;
+        if (a != 1 || phase == 0) begin
           sum_i = sum_i + part_i;
           sum_q = sum_q + part_q;
         end
-        else if (pixel % 4 == 1) begin
+        else if (phase == 1) begin
           sum_i = sum_i - part_q;
           sum_q = sum_q + part_i;
         end
-        else if (pixel % 4 == 2) begin
+        else if (phase == 2) begin
           sum_i = sum_i - part_i;
           sum_q = sum_q - part_q;
         end
@@ -515,8 +538,6 @@ module silverfish_tb;
           sum_q = sum_q - part_i;
         end
       end
-      sum_i = sum_i * 512;
-      sum_q = sum_q * 512;
       return (sum_i * sum_i + sum_q * sum_q) >>> lane_shift;
     endfunction
 
@@ -528,19 +549,26 @@ module silverfish_tb;
       bit          saturated;
       longint      pixel;
       longint      power;
+      longint      first_power[4];
+      longint      second_power[4];
       logic [31:0] pixels[2];
       packet = u_sink.computed_packet();
       count = (second < 0) ? 1 : 2;
       saturated = 1'b0;
+      for (int phase = 0; phase < 4; phase++) begin
+        first_power[phase] = unit_power(first, phase, lane_shift);
+        if (second >= 0)
+          second_power[phase] = unit_power(second, phase, lane_shift);
+      end
       for (int word = 0; word < 512; word++) begin
         for (int half = 0; half < 2; half++) begin
-          pixel = unit_power(first, 2 * word + half, lane_shift);
+          pixel = first_power[(2 * word + half) % 4];
           if (pixel > FULL) begin
             pixel = FULL;
             saturated = 1'b1;
           end
           if (second >= 0) begin
-            power = unit_power(second, 2 * word + half, lane_shift);
+            power = second_power[(2 * word + half) % 4];
             if (power > FULL) begin
               power = FULL;
               saturated = 1'b1;
@@ -594,11 +622,19 @@ module silverfish_tb;
       // Snapshot LOUD has antennas 0 to 11 and LOUDER antennas 0 to 3 at -8 - 8j, the rest 0.
       // At shift 0 under the unit table LOUD saturates the power of every fourth pixel, and
       // LOUDER added to it saturates the sum of two more pixels in four.
-      for (int b = 0; b < 2 * BEATS; b++)
+      for (int b = 0; b < 3 * BEATS; b++)
         volt[SNAPSHOT_LINES + b] = 64'h0;
       volt[LOUD * BEATS] = 64'h8888_8888_8888_8888;
       volt[LOUD * BEATS + 1] = 64'h0000_0000_8888_8888;
       volt[LOUDER * BEATS] = 64'h0000_0000_8888_8888;
+
+      // Snapshot BRIGHT has antennas 16 to 254 at 7 and antenna 255 at 6, the rest 0. Under
+      // the unit table every pixel then sums to 768 x 1679 = 1,289,472 in I and 0 in Q, and
+      // its power at shift 9 is three quarters of full scale. Sums of random voltages stay
+      // far smaller, so only this snapshot takes the power unit to the top of its range.
+      for (int b = 2; b < BEATS; b++)
+        volt[BRIGHT * BEATS + b] = 64'h0707_0707_0707_0707;
+      volt[BRIGHT * BEATS + BEATS - 1] = 64'h0607_0707_0707_0707;
     endtask
 
     // SUSTAINED WORKLOAD
@@ -829,6 +865,23 @@ module silverfish_tb;
       apb_check(lane_address(3, FRAMING_ERRORS), 32'd0, 32'h0000_FFFF);
       apb_check(lane_address(3, LANE_STATUS), STATUS_RUNNING, STATUS_RUNNING | STATUS_READY | STATUS_WITHHELD);
       note($sformatf("worst credit latency %0d over %0d beats", u_channelizer.worst_latency, u_channelizer.latency_samples));
+
+      // Lane 3 fills while it streams snapshot 35. Six snapshots and 27 beats more leave 5
+      // words free, so the last 3 credits stay withheld for as long as fewer than 8 words are
+      // free, and the stop releases them.
+      u_channelizer.idle_check = 1'b0;
+      for (int s = 0; s < 6; s++)
+        push_snapshot(channel[4], 36 + s);
+      push_beats(channel[4], 42, 0, 26);
+      expect_credits_held(5);
+      apb_check(lane_address(3, LANE_STATUS), STATUS_RUNNING | STATUS_OPEN | (32'd6 << 3) | (32'd3 << 8), 32'h0000_FFFF);
+      wait_cycles(200);
+      if (u_channelizer.held != 5)
+        fail($sformatf("%0d credits held with lane 3 at 5 free words, expected 5", u_channelizer.held));
+      apb_write(lane_ctrl_address(3), lane_ctrl(channel[4], 1'b0, 0));
+      u_channelizer.idle_check = 1'b1;
+      wait_credits_home(1000);
+      apb_check(lane_address(3, LANE_STATUS), 32'h0, 32'h0000_FFFF);
     endtask
 
     // FRAMING
@@ -1312,10 +1365,13 @@ module silverfish_tb;
     // and is offered 31 beats more, so its credits stay withheld until a snapshot retires.
     // The readout is held off until integration 3 starts, so every busy lane stalls once with
     // both banks full, and the images of integration 1 then leave together around the
-    // stopped lanes 1 and 2.
+    // stopped lanes 1 and 2, the first two with the readout FIFO full between them. Lane 5 is
+    // then stopped and restarted while its image of integration 2 waits, and the new image
+    // must leave that bank alone.
     task automatic run_integration_backpressure();
       int          arrived;
       longint      start;
+      logic [31:0] data;
       watchdog_cycles = 250_000;
       power_on_reset(0);
       check_initial_credits(1'b1);
@@ -1330,7 +1386,7 @@ module silverfish_tb;
       // round 0
       u_channelizer.pulse_sync();
       wait_cycles(8);
-      push_snapshot(16, 0);
+      push_snapshot(16, BRIGHT);
       push_beats(17, 1, 0, 2);
       push_snapshot_with_sync(19, LOUD);
       push_snapshot(19, LOUDER);
@@ -1338,7 +1394,7 @@ module silverfish_tb;
       push_snapshot(21, 8);
       push_snapshot(22, 56);
       push_snapshot(23, 58);
-      expect_unit_packet(0, 1, 16, 0, -1, UNIT_SHIFT);
+      expect_unit_packet(0, 1, 16, BRIGHT, -1, UNIT_SHIFT);
       expect_unit_packet(4, 1, 20, 7, -1, UNIT_SHIFT);
       expect_unit_packet(5, 1, 21, 8, -1, UNIT_SHIFT);
       wait_credits_home(5000);
@@ -1352,18 +1408,21 @@ module silverfish_tb;
         apb_check(lane_address(l, LANE_STATUS), 32'h0, 32'h0000_FFFF);
       for (int l = 6; l < LANES; l++)
         apb_write(lane_ctrl_address(l), lane_ctrl(WORKLOAD_CHANNEL + l, 1'b1, UNIT_SHIFT));
-      push_snapshot(22, 16);
       push_snapshot(23, 29);
+      push_snapshot(22, 16);
       expect_unit_packet(6, 1, 22, 16, -1, UNIT_SHIFT);
       expect_unit_packet(7, 1, 23, 29, -1, UNIT_SHIFT);
 
-      // round 1
-      push_snapshot(16, 1);
+      // Round 1 starts with one beat of lane 0, and lane 6's next snapshot follows at once.
+      // Lane 6 then starts to stream with a single read ahead, so its first segment waits for
+      // data while the 32 beats are written, and the image must not change.
+      push_beats(16, 1, 0, 0);
+      push_snapshot(22, 17);
+      push_beats(16, 1, 1, BEATS - 1);
       push_snapshot_with_sync(19, 5);
       push_beats(20, 60, 0, 11);
       push_snapshot(20, 9);
       push_snapshot(21, 10);
-      push_snapshot(22, 17);
       push_snapshot(23, 30);
       expect_unit_packet(0, 2, 16, 1, -1, UNIT_SHIFT);
       expect_unit_packet(4, 2, 20, 9, -1, UNIT_SHIFT);
@@ -1408,6 +1467,7 @@ module silverfish_tb;
       apb_check(lane_address(5, LANE_STATUS), 32'h0, STATUS_WITHHELD);
 
       // Integration 3 finds both banks of every busy lane full.
+      wait_register(lane_address(6, STALLS), 32'd1, 80000);
       wait_register(lane_address(7, STALLS), 32'd1, 80000);
       for (int l = 0; l < LANES; l++)
         apb_check(lane_address(l, STALLS), (l == 1 || l == 2 || l == 3) ? 32'd0 : 32'd1, 32'hFFFF_FFFF);
@@ -1424,7 +1484,15 @@ module silverfish_tb;
       apb_check(lane_address(3, LANE_STATUS), STATUS_READY, 32'hFFFF_FFFF);
       expect_unit_packet(3, 1, 'h33, LOUD, LOUDER, 0);
 
-      // readout at full rate for integration 1, then with random gaps
+      // The sink takes the first packet but for its last 16 words, which then wait in the
+      // readout FIFO and its output register, and after a pause one word more. The next packet
+      // starts in the room that word leaves and fills the FIFO. Then the readout of
+      // integration 1 goes on at full rate.
+      u_sink.ready_allowance = 513 - 16;
+      u_sink.ready_mode = u_sink.READY_COUNT;
+      wait_words_taken(5000);
+      u_sink.ready_allowance = 1;
+      wait_words_taken(1000);
       u_sink.ready_mode = u_sink.READY_ALWAYS;
       arrived = 0;
       start = cycle;
@@ -1435,6 +1503,24 @@ module silverfish_tb;
           if (u_sink.exp_intg[i] == 1)
             arrived += int'(u_sink.exp_done[i]);
       end
+
+      // Lane 5 stops with its image of integration 2 ready and the image of integration 3
+      // open. The stop discards the open image, and the image that the restart opens must
+      // take the other bank, because the ready one stays until it is read out.
+      u_sink.ready_mode = u_sink.READY_NEVER;
+      start = cycle;
+      data = 32'h0;
+      while ((data & STATUS_READY) == 0 && cycle < start + 5000)
+        apb_read(lane_address(5, LANE_STATUS), data);
+      apb_write(lane_ctrl_address(5), lane_ctrl(21, 1'b0, UNIT_SHIFT));
+      apb_check(lane_address(5, LANE_STATUS), STATUS_READY, 32'hFFFF_FFFF);
+      apb_write(lane_ctrl_address(5), lane_ctrl(21, 1'b1, UNIT_SHIFT));
+      push_snapshot(21, 19);
+      wait_credits_home(2000);
+      wait_cycles(2000);
+      apb_check(lane_address(5, LANE_STATUS), STATUS_RUNNING | STATUS_READY | STATUS_OPEN, 32'hFFFF_FFFF);
+
+      // the rest with random gaps
       u_sink.ready_mode = u_sink.READY_RANDOM;
       u_sink.ready_percent = 70;
       wait_packets(30000);
