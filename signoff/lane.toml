@@ -1,0 +1,56 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/lane/results/asap7/lane/base/1_2_yosys.v"
+odb = "build/lane/results/asap7/lane/base/6_final.odb"
+gds = "build/lane/results/asap7/lane/base/6_final.gds"
+
+# MACROS
+# Liberty copies without power groups, written by flow/common/strip_macro_power.py, so that each
+# macro counts exactly its power.macro_mw.
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "build/lane/macros/fakeram7_256x32.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "build/lane/macros/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "build/lane/macros/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/lane/macros/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc", "constraints/lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc", "constraints/lane.sdc"]
+
+# PORT BUDGETS
+# Every lane port is registered at its pin, and the top takes 75% of each cycle across the edge.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
