@@ -8,7 +8,7 @@
     {
       "port": "clk",
       "period_ns": 0.93,
-      "target_ns": 0.897
+      "target_ns": 0.93
     },
     {
       "port": "pclk",

@@ -171,8 +171,11 @@ The readout unit in the east strip serves the lanes with a finished image in rou
 It sends ``img_req`` and ``img_addr`` along the central channel, and the lane data returns on a
 registered chain with one stage per lane column. The return latency therefore differs by column. To
 keep packets apart on that chain, the unit starts a packet only after every read of the previous
-one has returned, which costs about 10 cycles per 513-word packet. It issues a read only when its
-output FIFO has room for every read in flight, and ``rd_ready`` can stop the stream at any word.
+one has returned, and it registers the picked lane's header in a cycle of its own, because the
+lanes' status registers lie along the channel. Both cost about 11 cycles per 513-word packet. It
+issues a read only when its output FIFO has room for every read in flight, and ``rd_ready`` can
+stop the stream at any word. The core reset is registered once more in the east strip for the
+readout's own registers.
 
 Lane pipeline
 -------------
@@ -469,7 +472,7 @@ P = 3 still meets the requirement with 2% to spare.
 The link carries 256 beats per time sample for the eight channels. At the fastest lane rate that
 is 4.2 million beats per second at 16.4 kS/s, under 0.4% of one beat per cycle.
 
-The readout of one integration from all eight lanes takes 8 x (513 + 10) = 4,184 cycles with
+The readout of one integration from all eight lanes takes 8 x (513 + 11) = 4,192 cycles with
 ``rd_ready`` high. That is 6.4% of the shortest integration (one snapshot), and a lane never
 waits for its bank while ``rd_ready`` stays high.
 

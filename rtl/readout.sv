@@ -32,15 +32,24 @@ module readout (
   // so the lane just served waits three cycles after img_done before it can be picked again.
   localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
+  // LOCAL RESET
+  // The core reset is registered once more in the east strip, because its flop sits at the
+  // west edge and the readout's synchronous resets are spread along the central channel.
+  logic local_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    local_rst_n_q <= rst_n;
+  end
+
   // LANE STATUS REGISTERS
   logic [7:0]       ready_q;
   logic [7:0][15:0] intg_q;
   logic [7:0][15:0] count_q;
-  logic [7:0][7:0]  flags_q;
+  logic [7:0]       saturated_q;         // flag bit 0, the lanes tie the others to 0
   logic [7:0][7:0]  channel_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n_q) begin
       ready_q <= '0;
     end else begin
       ready_q <= img_ready;
@@ -50,7 +59,9 @@ module readout (
   always_ff @(posedge clk) begin
     intg_q    <= img_intg;
     count_q   <= img_count;
-    flags_q   <= img_flags;
+    for (int l = 0; l < 8; l++) begin
+      saturated_q[l] <= img_flags[l][0];
+    end
     channel_q <= lane_channel;
   end
 
@@ -72,7 +83,7 @@ module readout (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n_q) begin
       chain_valid_q <= '0;
     end else begin
       chain_valid_q <= {chain_valid_q[2:0], 1'b0} | column_valid;
@@ -113,11 +124,15 @@ module readout (
   // PACKET STATE
   // img_addr_q rests at 511 between packets, so the first read of a packet wraps to word 0,
   // and the header is pushed with that first read. The words return six or more cycles
-  // later, so the header always enters the FIFO first.
+  // later, so the header always enters the FIFO first. The address drives all eight lanes,
+  // so its two decodes are registered beside the FIFO from the next address. The status
+  // registers sit near their lanes, so the picked lane's header is registered in a cycle of
+  // its own before the first read.
   typedef enum logic [1:0] {
-    READOUT_PICK  = 2'd0,
-    READOUT_WORDS = 2'd1,
-    READOUT_DRAIN = 2'd2
+    READOUT_PICK   = 2'd0,
+    READOUT_WORDS  = 2'd1,
+    READOUT_DRAIN  = 2'd2,
+    READOUT_HEADER = 2'd3
   } readout_state_t;
 
   readout_state_t state_q;
@@ -125,6 +140,9 @@ module readout (
   logic [4:0]     fifo_level;
   logic [4:0]     in_flight_q;
   logic [8:0]     img_addr_q;
+  logic [8:0]     img_addr_next;
+  logic           addr_rest_q;
+  logic           addr_end_q;
   logic           room_q;
   logic           start;
   logic           issue;
@@ -134,16 +152,19 @@ module readout (
 
   assign start       = (state_q == READOUT_PICK) & pick_found;
   assign issue       = (state_q == READOUT_WORDS) & room_q;
-  assign header_push = issue & (img_addr_q == 9'd511);
-  assign last_issue  = issue & (img_addr_q == 9'd510);
+  assign header_push = issue & addr_rest_q;
+  assign last_issue  = issue & addr_end_q;
   assign drained     = (state_q == READOUT_DRAIN) & (in_flight_q == 5'd0);
+  assign img_addr_next = img_addr_q + {8'd0, issue};
 
   always_comb begin
     state_next = state_q;
     if (state_q == READOUT_PICK) begin
       if (start) begin
-        state_next = READOUT_WORDS;
+        state_next = READOUT_HEADER;
       end
+    end else if (state_q == READOUT_HEADER) begin
+      state_next = READOUT_WORDS;
     end else if (state_q == READOUT_WORDS) begin
       if (last_issue) begin
         state_next = READOUT_DRAIN;
@@ -164,7 +185,7 @@ module readout (
   assign reserved = {1'b0, fifo_level} + {1'b0, in_flight_q} + {5'd0, issue} + {5'd0, header_push};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n_q) begin
       room_q <= 1'b0;
     end else begin
       room_q <= reserved < 6'(FIFO_DEPTH - 1);
@@ -177,19 +198,23 @@ module readout (
   logic [8:0] returned_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n_q) begin
       state_q     <= READOUT_PICK;
       last_q      <= 3'd7;
       settle_q    <= '0;
       img_req_q   <= '0;
       img_addr_q  <= 9'd511;
+      addr_rest_q <= 1'b1;
+      addr_end_q  <= 1'b0;
       img_done_q  <= '0;
       in_flight_q <= '0;
       returned_q  <= '0;
     end else begin
       state_q     <= state_next;
       img_req_q   <= {8{issue}} & lane_select;
-      img_addr_q  <= img_addr_q + {8'd0, issue};
+      img_addr_q  <= img_addr_next;
+      addr_rest_q <= img_addr_next == 9'd511;
+      addr_end_q  <= img_addr_next == 9'd510;
       img_done_q  <= {8{drained}} & lane_select;
       in_flight_q <= in_flight_q + {4'd0, issue} - {4'd0, chain_valid_q[3]};
       returned_q  <= returned_q + {8'd0, chain_valid_q[3]};
@@ -204,21 +229,28 @@ module readout (
     end
   end
 
+  // HEADER
+  logic [63:0] header_q;
+
+  always_ff @(posedge clk) begin
+    if (state_q == READOUT_HEADER) begin
+      header_q <= {HEADER_MARK, 7'd0, saturated_q[last_q], count_q[last_q], intg_q[last_q],
+                   channel_q[last_q], 5'd0, last_q};
+    end
+  end
+
   // FIFO
-  logic [63:0] header;
   logic        push;
   logic        push_last;
   logic [63:0] push_data;
 
-  assign header    = {HEADER_MARK, flags_q[last_q], count_q[last_q], intg_q[last_q],
-                      channel_q[last_q], 5'd0, last_q};
   assign push      = header_push | chain_valid_q[3];
   assign push_last = chain_valid_q[3] & (returned_q == 9'd511);
-  assign push_data = ({64{header_push}} & header) | chain_data_q[3];
+  assign push_data = ({64{header_push}} & header_q) | chain_data_q[3];
 
   readout_fifo u_fifo (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (local_rst_n_q),
     .scan_en   (scan_en),
     .push      (push),
     .push_last (push_last),
@@ -236,19 +268,22 @@ module readout (
   assign img_done = img_done_q;
 
   // ASSERTIONS
-  header_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  header_apart: assert property (@(posedge clk) disable iff (!local_rst_n_q)
     !(header_push && chain_valid_q[3]));
 
-  fifo_covers_flight: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_covers_flight: assert property (@(posedge clk) disable iff (!local_rst_n_q)
     ({1'b0, fifo_level} + {1'b0, in_flight_q}) <= 6'(FIFO_DEPTH));
 
-  packet_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  packet_alone: assert property (@(posedge clk) disable iff (!local_rst_n_q)
     !start || (in_flight_q == 5'd0 && !(|chain_valid_q)));
 
-  chain_single_source: assert property (@(posedge clk) disable iff (!rst_n)
+  chain_single_source: assert property (@(posedge clk) disable iff (!local_rst_n_q)
     (img_valid & (img_valid - 8'd1)) == 8'd0);
 
-  chain_idle_zero: assert property (@(posedge clk) disable iff (!rst_n)
+  addr_decodes: assert property (@(posedge clk) disable iff (!local_rst_n_q)
+    addr_rest_q == (img_addr_q == 9'd511) && addr_end_q == (img_addr_q == 9'd510));
+
+  chain_idle_zero: assert property (@(posedge clk) disable iff (!local_rst_n_q)
     chain_valid_q[3] || (chain_data_q[3] == 64'd0));
 
 endmodule
