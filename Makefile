@@ -30,7 +30,7 @@ bench:
 	signoff run signoff/silverfish.toml --only lock,design,bench --out build/signoff/bench
 
 ci-function:
-	signoff run signoff/silverfish.toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run signoff/silverfish.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
 early: lane-early top-early
 
@@ -40,6 +40,17 @@ signoff: lane-finish top-finish
 
 ci:
 	scripts/ci.sh
+
+# FLOORPLAN AND SCAN TARGETS
+# The placed lane against the specification's floorplan and scan targets; the self-test breaks
+# a copy of the database once for each rule and must see each fail.
+LANE_PLACED_ODB = $(LANE_RESULTS)/3_place.odb
+.PHONY: lane-check-floorplan check-floorplan-selftest
+lane-check-floorplan: lane-place
+	openroad -python -exit scripts/check_floorplan.py lane $(LANE_PLACED_ODB) flow/lane/config.mk
+
+check-floorplan-selftest: lane-place
+	openroad -python -exit scripts/check_floorplan.py lane $(LANE_PLACED_ODB) flow/lane/config.mk --selftest
 
 clean:
 	rm -rf build/*

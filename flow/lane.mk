@@ -140,7 +140,7 @@ $(LANE_STAMPS)/abstract.sha: $(LANE_STAMPS)/$(LANE_ABSTRACT_FROM).sha FORCE
 	@$(LANE_STAMP) $@ $(LANE_STAMPS)/$(LANE_ABSTRACT_FROM).sha flow/lane/abstract.tcl --text "$(LANE_ABSTRACT_STAGE)"
 
 $(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.sha $(LANE_STAMPS)/$(LANE_ABSTRACT_FROM).done
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 		$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 			CORNERS=$$corner LANE_ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) \
 			LANE_ABSTRACT_DIR=$(abspath $(LANE_BUILD)) || exit 1; \

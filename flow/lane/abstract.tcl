@@ -1,10 +1,15 @@
 # Abstract views of the lane for the top: the LEF and one Liberty view of the corner that the
-# flow has loaded. Run once a corner, each in its own session (CORNERS=slow, then
-# CORNERS=fast): with both corners loaded the fast view gets the slow clock-to-output and hides
-# hold misses at the top.
+# flow has loaded. Run once a corner, each in its own session (CORNERS=slow, fast, then typ).
+# With several corners loaded the fast view gets the slow clock-to-output and hides hold
+# misses at the top.
 #   LANE_ABSTRACT_STAGE  stage whose database gives the views (3_place, 4_cts or 6_final)
 #   LANE_ABSTRACT_DIR    folder for lane.lef and lane_CORNER.lib
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The flow names no typical corner, and sign-off reads the typical view for power.
+if {$::env(CORNERS) eq "typ"} {
+  set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
+}
 
 set stage $::env(LANE_ABSTRACT_STAGE)
 set corner [lindex $::env(CORNERS) 0]
@@ -46,7 +51,20 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(LANE_ABSTRACT_DIR)
-log_cmd write_timing_model -scene $corner $::env(LANE_ABSTRACT_DIR)/lane_$corner.lib
+set lib_path $::env(LANE_ABSTRACT_DIR)/lane_$corner.lib
+log_cmd write_timing_model -scene $corner $lib_path
+
+# Each corner's library gets a name of its own. With one name for both, the top's flow
+# reports STA-1140 (library lane already exists) when it reads the fast view.
+set lib_in [open $lib_path]
+set lib_text [read $lib_in]
+close $lib_in
+if {![regsub {^library \(lane\)} $lib_text "library (lane_$corner)" lib_text]} {
+  error "abstract.tcl: no library header in $lib_path"
+}
+set lib_out [open $lib_path w]
+puts -nonewline $lib_out $lib_text
+close $lib_out
 if {$corner eq "slow"} {
   log_cmd write_abstract_lef -bloat_occupied_layers $::env(LANE_ABSTRACT_DIR)/lane.lef
 }

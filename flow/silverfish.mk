@@ -1,0 +1,129 @@
+TOP_BUILD ?= build/silverfish
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/silverfish/base
+
+# Four threads while the lane is still being placed, eight after.
+TOP_CORES ?= $(if $(wildcard build/lane/results/asap7/lane/base/3_place.odb),8,4)
+
+# LANE VIEWS
+TOP_LANE_DIRS = build/lane $(wildcard build/lane/results/asap7/lane/*)
+TOP_LANE_LEF ?= $(firstword $(wildcard $(addsuffix /lane.lef,$(TOP_LANE_DIRS))))
+TOP_LANE_LIB_SLOW ?= $(firstword $(wildcard $(addsuffix /lane_slow.lib,$(TOP_LANE_DIRS))))
+TOP_LANE_LIB_FAST ?= $(firstword $(wildcard $(addsuffix /lane_fast.lib,$(TOP_LANE_DIRS))))
+TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST)
+
+# TOOLS
+# Yosys maps flops to DFFHQx4, which has no scan twin, and the platform overwrites a
+# configuration's list, so the list is given here.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/silverfish/config.mk \
+	WORK_HOME=$(abspath $(TOP_BUILD)) \
+	TOP_BUILD=$(abspath $(TOP_BUILD)) \
+	NUM_CORES=$(TOP_CORES) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	LANE_LEF=$(abspath $(TOP_LANE_LEF)) \
+	LANE_LIB_SLOW=$(abspath $(TOP_LANE_LIB_SLOW)) \
+	LANE_LIB_FAST=$(abspath $(TOP_LANE_LIB_FAST))
+TOP_PYTHON = openroad -python -exit -no_splash -threads $(TOP_CORES)
+TOP_STAMP = python3 flow/common/stamp.py
+
+# STAGE INPUTS
+TOP_CONFIG = flow/silverfish/config.mk constraints/silverfish.sdc flow/silverfish/synth_canonicalize.tcl
+TOP_SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(TOP_CONFIG) $(TOP_LANE_VIEWS)
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_CONFIG) $(TOP_LANE_VIEWS) \
+	flow/silverfish/floorplan.py flow/silverfish/pdn.tcl \
+	flow/common/scan.tcl
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) \
+	flow/silverfish/scan_stitch.tcl flow/silverfish/global_connect.tcl flow/common/scan.tcl \
+	flow/silverfish/report_place.tcl 	flow/common/layout_boxes.tcl flow/common/layout_image.py
+
+.PHONY: top-synth top-floorplan top-place top-cts top-early top-clean FORCE
+
+FORCE:
+
+$(TOP_BUILD)/%.hash: FORCE
+	@$(TOP_STAMP) $@ $(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS) --text "$(TOP_DONT_USE)"
+
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v
+$(TOP_BUILD)/place.hash: $(TOP_BUILD)/floorplan.odb
+
+# SYNTHESIS
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# FLOORPLAN
+# The database starts here, because it needs the lane's LEF. floorplan.py sizes the outline
+# from the lane, then places the lanes, pins and scan flops, and after the power grid writes the
+# bump feed points into the sign-off configuration.
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash
+	$(TOP_ORFS) do-1_synth
+	$(TOP_PYTHON) flow/silverfish/floorplan.py -- outline $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/outline.mk
+	$(TOP_ORFS) do-2_1_floorplan
+	$(TOP_PYTHON) flow/silverfish/floorplan.py -- place $(TOP_RESULTS)/2_1_floorplan.odb \
+		$(TOP_RESULTS)/2_2_floorplan_macro.odb $(TOP_BUILD)/bump_grid.tcl
+	$(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(TOP_PYTHON) flow/silverfish/floorplan.py -- sources $(TOP_RESULTS)/2_floorplan.odb signoff/silverfish.toml
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+# PLACEMENT
+# The report lists the worst paths at each corner, and the picture shows lanes, cells and pins.
+TOP_PLACE_IMAGE ?= runs/silverfish_place.png
+
+top-place: $(TOP_BUILD)/placed.odb
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.hash
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/silverfish/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	ODB=$(TOP_RESULTS)/3_place.odb BOXES=$(TOP_BUILD)/place_boxes.txt \
+		openroad -exit flow/common/layout_boxes.tcl > $(TOP_BUILD)/place_boxes.log
+	klayout -zz -r flow/common/layout_image.py -rd boxes=$(TOP_BUILD)/place_boxes.txt \
+		-rd out=$(TOP_PLACE_IMAGE)
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# CLOCK TREE
+TOP_CTS_INPUTS = $(TOP_BUILD)/placed.odb $(TOP_CONFIG) flow/silverfish/clock_tree.tcl \
+	flow/silverfish/post_cts.tcl
+
+top-cts: $(TOP_BUILD)/cts.odb
+
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/placed.odb
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# ROUTING AND FINISH
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_CONFIG)
+TOP_FINISH_INPUTS = $(TOP_BUILD)/route.odb $(TOP_CONFIG) flow/silverfish/final_report.tcl
+
+.PHONY: top-route top-finish
+
+top-route: $(TOP_BUILD)/route.odb
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
+	$(TOP_ORFS) do-route
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+top-finish: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/finish.hash: $(TOP_BUILD)/route.odb
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/finish.hash
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed database, or on the netlist before there is one.
+top-early:
+	signoff run signoff/silverfish.toml --early $(if $(wildcard $(TOP_BUILD)/placed.odb),$(TOP_BUILD)/placed.odb,$(TOP_BUILD)/synth.v)
+
+top-clean:
+	rm -rf $(TOP_BUILD)

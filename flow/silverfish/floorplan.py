@@ -1,0 +1,425 @@
+import math
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+# PLAN (microns)
+CHANNEL = 12.0          # central channel and the three vertical gaps, at most
+WEST_STRIP = 25.0       # ingest, steering, credit register, APB bridge and configuration
+EAST_STRIP = 15.0       # readout unit and FIFO
+EDGE_BAND = 2.7         # rows between the die edge and each lane row, for the scan port buffers
+DIE_MARGIN = 1.08       # pin margin outside the core on every side
+LANE_HALO_X = 1.08
+LANE_HALO_Y = 0.54
+ASPECT = 2.0
+
+# BUMP MODEL (microns)
+# Each rail has a bump every 50 um, VSS offset by half a pitch in both directions.
+BUMP_PITCH = 50.0
+BUMP_EDGE = 6.0         # least distance from a bump column or row to the core edge
+PAD_HALF = 6.0          # feed points on the strap at the pad centre and 6 um either side
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+PIN_LENGTH = 0.2
+
+LANE_NAME = re.compile(r"^u_lane(\d+)$")
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+# One technology object for the whole run: a design whose technology has been collected
+# crashes the next Tcl command.
+TECH = Tech()
+
+
+def open_design(path):
+    design = Design(TECH)
+    design.evalTclString(f"read_db {{{path}}}")
+    return design, design.getBlock()
+
+
+def find_lanes(block):
+    lanes = {}
+    for inst in block.getInsts():
+        match = LANE_NAME.match(inst.getName())
+        if match and inst.getMaster().isBlock():
+            lanes[int(match.group(1))] = inst
+    if sorted(lanes) != list(range(8)):
+        sys.exit(f"floorplan: expected lane instances u_lane0..u_lane7, found {sorted(lanes)}")
+    masters = {inst.getMaster().getName() for inst in lanes.values()}
+    if len(masters) != 1:
+        sys.exit(f"floorplan: lanes use several masters {sorted(masters)}")
+    return [lanes[index] for index in range(8)]
+
+
+def lane_size(block):
+    master = find_lanes(block)[0].getMaster()
+    dbu = block.getDbUnitsPerMicron()
+    return master.getWidth() / dbu, master.getHeight() / dbu
+
+
+def plan(lane_width, lane_height, west=WEST_STRIP, east=EAST_STRIP, band=EDGE_BAND):
+    """Positions of every part of the floorplan, lower left at the die origin."""
+    core_x0 = DIE_MARGIN
+    core_y0 = DIE_MARGIN
+
+    # LANE COLUMNS
+    columns = [snap_down(core_x0 + west, SITE_WIDTH)]
+    for _ in range(3):
+        columns.append(snap_down(columns[-1] + lane_width + CHANNEL, SITE_WIDTH))
+    core_x1 = snap_up(columns[-1] + lane_width + east, SITE_WIDTH)
+
+    # LANE ROWS
+    south = snap_up(core_y0 + band, ROW_HEIGHT)
+    north = snap_down(south + lane_height + CHANNEL, ROW_HEIGHT)
+    core_y1 = snap_up(north + lane_height + band, ROW_HEIGHT)
+
+    die_width = core_x1 + DIE_MARGIN
+    die_height = core_y1 + DIE_MARGIN
+
+    # 2:1 OUTLINE
+    # A die too narrow widens both strips in the ratio of their widths, and a die too low
+    # widens the edge bands.
+    short = ASPECT * die_height - die_width
+    if short > SITE_WIDTH:
+        grow = short / (west + east)
+        return plan(lane_width, lane_height, west * (1 + grow), east * (1 + grow), band)
+    excess = die_width / ASPECT - die_height
+    if excess > 2 * ROW_HEIGHT:
+        return plan(lane_width, lane_height, west, east, band + snap_down(excess / 2, ROW_HEIGHT))
+
+    lanes = []
+    for index in range(8):
+        row, column = divmod(index, 4)
+        lanes.append({
+            "x": columns[column],
+            "y": north if row else south,
+            "orient": "MX" if row else "R0",
+        })
+    return {
+        "die": (0.0, 0.0, die_width, die_height),
+        "core": (core_x0, core_y0, core_x1, core_y1),
+        "lanes": lanes,
+        "lane_size": (lane_width, lane_height),
+        "west_strip": (core_x0, columns[0]),
+        "east_strip": (columns[-1] + lane_width, core_x1),
+        "channel": (south + lane_height, north),
+        "gaps": [(columns[k] + lane_width, columns[k + 1]) for k in range(3)],
+        "band": band,
+    }
+
+
+def bumps(core):
+    """Bump centres of each rail inside the core, VDD columns first."""
+    x0, y0, x1, y1 = core
+    half = BUMP_PITCH / 2
+    centre_x = (x0 + x1) / 2
+    centre_y = (y0 + y1) / 2
+    first_x = centre_x - half * math.floor((centre_x - x0 - BUMP_EDGE) / half)
+    first_y = centre_y - half * math.floor((centre_y - y0 - BUMP_EDGE) / half)
+    rails = {"VDD": [], "VSS": []}
+    column = 0
+    x = first_x
+    while x <= x1 - BUMP_EDGE:
+        row = 0
+        y = first_y
+        while y <= y1 - BUMP_EDGE:
+            if (column + row) % 2 == 0:
+                rails["VDD" if column % 2 == 0 else "VSS"].append((round(x, 3), round(y, 3)))
+            row += 1
+            y += half
+        column += 1
+        x += half
+    return first_x, rails
+
+
+def write_outline(db_path, out_path):
+    _, block = open_design(db_path)
+    layout = plan(*lane_size(block))
+    with open(out_path, "w") as out:
+        out.write("# Generated by flow/silverfish/floorplan.py from the lane master's size.\n")
+        out.write("export DIE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*layout["die"]))
+        out.write("export CORE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*layout["core"]))
+    report(layout)
+
+
+def report(layout):
+    width, height = layout["lane_size"]
+    die = layout["die"]
+    west = layout["west_strip"]
+    east = layout["east_strip"]
+    channel = layout["channel"]
+    print(f"floorplan: lane {width:.3f} x {height:.3f} um")
+    print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um, aspect {die[2] / die[3]:.3f}")
+    print(f"floorplan: west strip {west[1] - west[0]:.3f} um, east strip {east[1] - east[0]:.3f} um")
+    print(f"floorplan: central channel {channel[1] - channel[0]:.3f} um, gaps "
+          + ", ".join(f"{right - left:.3f}" for left, right in layout["gaps"]) + " um")
+    print(f"floorplan: edge bands {layout['band']:.3f} um")
+
+
+# LANES
+
+def place_lanes(design, block, layout):
+    dbu = block.getDbUnitsPerMicron()
+    for index, inst in enumerate(find_lanes(block)):
+        spot = layout["lanes"][index]
+        design.evalTclString(
+            f"place_macro -macro_name {{{inst.getName()}}} "
+            f"-location {{{spot['x']:.3f} {spot['y']:.3f}}} -orientation {spot['orient']}")
+        x, y = inst.getLocation()
+        if (not inst.isPlaced() or inst.getOrient() != spot["orient"]
+                or abs(x / dbu - spot["x"]) > 0.1 or abs(y / dbu - spot["y"]) > 0.1):
+            sys.exit(f"floorplan: {inst.getName()} was not placed at its spot")
+        inst.setPlacementStatus("FIRM")
+        halo_x = int(round(LANE_HALO_X * dbu))
+        halo_y = int(round(LANE_HALO_Y * dbu))
+        inst.setHalo(halo_x, halo_y, halo_x, halo_y, False)
+
+    # The placed channels must stay within the plan's width.
+    boxes = [inst.getBBox() for inst in find_lanes(block)]
+    for row in (boxes[:4], boxes[4:]):
+        for left, right in zip(row, row[1:]):
+            gap = (right.xMin() - left.xMax()) / dbu
+            if gap > CHANNEL + 1e-6:
+                sys.exit(f"floorplan: lane gap of {gap:.3f} um")
+    channel = (boxes[4].yMin() - boxes[0].yMax()) / dbu
+    if channel > CHANNEL + 1e-6:
+        sys.exit(f"floorplan: central channel of {channel:.3f} um")
+
+
+# PINS
+
+def ports(block, name):
+    """The block's ports of one name, bit 0 first."""
+    found = []
+    for bterm in block.getBTerms():
+        match = re.match(rf"^{re.escape(name)}(?:\[(\d+)\])?$", bterm.getName())
+        if match:
+            found.append((int(match.group(1) or 0), bterm.getName()))
+    if not found:
+        sys.exit(f"floorplan: no port {name}")
+    return [port for _, port in sorted(found)]
+
+
+def tracks(block, layer_name, vertical):
+    layer = block.getTech().findLayer(layer_name)
+    grid = block.findTrackGrid(layer)
+    dbu = block.getDbUnitsPerMicron()
+    positions = grid.getGridX() if vertical else grid.getGridY()
+    return [position / dbu for position in positions]
+
+
+def nearest(values, target):
+    return min(values, key=lambda value: abs(value - target))
+
+
+def place_pin(design, name, layer, x, y, vertical):
+    size = f"{{0.024 {PIN_LENGTH}}}" if vertical else f"{{{PIN_LENGTH} 0.024}}"
+    design.evalTclString(
+        f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+        f"-pin_size {size} -force_to_die_boundary")
+
+
+def place_side(design, block, names, layer, edge, centre, step):
+    """A group of pins on one edge, centred on a position along it, one per 'step' tracks."""
+    vertical = edge in ("north", "south")
+    grid = tracks(block, layer, vertical)
+    pitch = grid[1] - grid[0]
+    first = nearest(grid, centre - (len(names) - 1) * step * pitch / 2)
+    die = block.getDieArea()
+    dbu = block.getDbUnitsPerMicron()
+    # Pin centres lie half a pin inside the die edge.
+    inset = PIN_LENGTH / 2
+    fixed = {"west": die.xMin() / dbu + inset, "east": die.xMax() / dbu - inset,
+             "south": die.yMin() / dbu + inset, "north": die.yMax() / dbu - inset}[edge]
+    for offset, name in enumerate(names):
+        along = first + offset * step * pitch
+        if vertical:
+            place_pin(design, name, layer, along, fixed, True)
+        else:
+            place_pin(design, name, layer, fixed, along, False)
+
+
+def place_pins(design, block, layout):
+    dbu = block.getDbUnitsPerMicron()
+    channel_centre = sum(layout["channel"]) / 2
+
+    # INGEST, CLOCK AND RESET (west, at the central channel)
+    # The clock pin sits on the channel's axis, where its trunk starts.
+    ingest = (ports(block, "ing_data") + ports(block, "ing_tag")
+              + ports(block, "ing_first") + ports(block, "ing_valid"))
+    half = len(ingest) // 2
+    west = ingest[:half] + ["clk", "rst_n"] + ports(block, "ing_credit") + ingest[half:]
+    clk_offset = west.index("clk") - (len(west) - 1) / 2
+    grid = tracks(block, "M4", False)
+    step = 4
+    pitch = (grid[1] - grid[0]) * step
+    place_side(design, block, west, "M4", "west", channel_centre - clk_offset * pitch, step)
+
+    # READOUT (east, at the central channel)
+    readout = (ports(block, "rd_data") + ports(block, "rd_last")
+               + ports(block, "rd_valid") + ports(block, "rd_ready"))
+    place_side(design, block, readout, "M4", "east", channel_centre, step)
+
+    # SYNC, APB AND TEST CONTROL (north, west end)
+    north_west = (ports(block, "snap_sync") + ["pclk", "presetn"]
+                  + ports(block, "psel") + ports(block, "penable") + ports(block, "pwrite")
+                  + ports(block, "pprot") + ports(block, "pstrb") + ports(block, "paddr")
+                  + ports(block, "pwdata") + ports(block, "prdata")
+                  + ports(block, "pready") + ports(block, "pslverr")
+                  + ["scan_en", "test_mode", "scan_in[32]", "scan_out[32]", "scan_in[34]", "scan_out[34]"])
+    grid = tracks(block, "M5", True)
+    step = 5
+    pitch = (grid[1] - grid[0]) * step
+    start = layout["core"][0] + 0.5
+    place_side(design, block, north_west, "M5", "north",
+               start + (len(north_west) - 1) * pitch / 2, step)
+
+    # TOP CHAIN OF THE EAST STRIP (north, east end)
+    east = layout["east_strip"]
+    place_side(design, block, ["scan_in[33]", "scan_out[33]"], "M5", "north", sum(east) / 2, step)
+
+    # LANE CHAINS (south row on the south edge, north row on the north edge)
+    # Each top scan port lies straight across the band from its lane's own pin.
+    for index, inst in enumerate(find_lanes(block)):
+        edge = "north" if index >= 4 else "south"
+        for chain in range(4):
+            for direction in ("scan_in", "scan_out"):
+                iterm = inst.findITerm(f"{direction}[{chain}]")
+                if iterm is None:
+                    sys.exit(f"floorplan: {inst.getName()} has no pin {direction}[{chain}]")
+                box = iterm.getBBox()
+                x = nearest(grid, (box.xMin() + box.xMax()) / 2 / dbu)
+                place_side(design, block, [f"{direction}[{4 * index + chain}]"], "M5", edge, x, 1)
+
+    unplaced = [bterm.getName() for bterm in block.getBTerms()
+                if bterm.getFirstPinPlacementStatus() in ("NONE", "UNPLACED")]
+    if unplaced:
+        sys.exit(f"floorplan: pins left unplaced: {' '.join(unplaced)}")
+
+
+def write_bump_grid(layout, path):
+    core = layout["core"]
+    first_x, _ = bumps(core)
+    with open(path, "w") as out:
+        out.write("# Generated by flow/silverfish/floorplan.py from the die size.\n")
+        out.write(f"set bump_pitch {BUMP_PITCH}\n")
+        out.write(f"set bump_first_x {first_x - core[0]:.3f}\n")
+
+
+def place(db_path, out_path, bump_path):
+    design, block = open_design(db_path)
+    layout = plan(*lane_size(block))
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    if abs(die.xMax() / dbu - layout["die"][2]) > 0.001 or abs(die.yMax() / dbu - layout["die"][3]) > 0.001:
+        sys.exit("floorplan: the database's die differs from the plan; rerun the outline step")
+    place_lanes(design, block, layout)
+    place_pins(design, block, layout)
+
+    # SCAN FLOPS
+    # The swap destroys and recreates each flop, so it runs here, where no constraints are
+    # loaded that could keep pointing at the old instances. The next stage reads them by name.
+    scan_script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common", "scan.tcl")
+    design.evalTclString(f"source {{{scan_script}}}")
+    design.evalTclString("scan_swap_flops scan_en")
+    write_bump_grid(layout, bump_path)
+    report(layout)
+    design.evalTclString(f"write_db {{{out_path}}}")
+
+
+# POWER SOURCES
+
+def strap_boxes(block, net_name, layer_name):
+    net = block.findNet(net_name)
+    if net is None:
+        sys.exit(f"floorplan: no supply net {net_name}")
+    boxes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia() and box.getTechLayer().getName() == layer_name:
+                boxes.append(box)
+    if not boxes:
+        sys.exit(f"floorplan: {net_name} has no {layer_name} straps")
+    return boxes
+
+
+def feed_points(block):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_um = (core.xMin() / dbu, core.yMin() / dbu, core.xMax() / dbu, core.yMax() / dbu)
+    _, rails = bumps(core_um)
+    points = {}
+    for net, centres in rails.items():
+        straps = strap_boxes(block, net, "M9")
+        points[net] = []
+        for x, y in centres:
+            strap = min(straps, key=lambda box: abs((box.xMin() + box.xMax()) / 2 / dbu - x))
+            strap_x = (strap.xMin() + strap.xMax()) / 2 / dbu
+            if abs(strap_x - x) > (strap.xMax() - strap.xMin()) / 2 / dbu:
+                sys.exit(f"floorplan: no {net} M9 strap under the bump at {x}, {y}")
+            for dy in (-PAD_HALF, 0.0, PAD_HALF):
+                if strap.yMin() / dbu <= y + dy <= strap.yMax() / dbu:
+                    points[net].append((round(strap_x, 3), round(y + dy, 3)))
+    return points
+
+
+def write_sources(db_path, toml_path):
+    """Rewrite the sources lines of the configuration's [power] table, and leave the rest."""
+    _, block = open_design(db_path)
+    points = feed_points(block)
+    sources = {net: f"sources.{net} = [" + ", ".join(f'["M9", {x}, {y}]' for x, y in points[net]) + "]"
+               for net in ("VDD", "VSS")}
+
+    with open(toml_path) as config:
+        lines = config.read().rstrip("\n").split("\n")
+    if "[power]" not in lines:
+        lines += ["", "# POWER", "# The bump model below is generated by flow/silverfish/floorplan.py from the die size.",
+                  "[power]"]
+    start = lines.index("[power]") + 1
+    end = start
+    while end < len(lines) and not lines[end].startswith("["):
+        end += 1
+    table = [line for line in lines[start:end] if not line.startswith(("sources.VDD", "sources.VSS"))]
+    while table and not table[-1].strip():
+        table.pop()
+    # Trailing comments after the table belong to the next one.
+    tail = []
+    while table and table[-1].startswith("#"):
+        tail.insert(0, table.pop())
+    updated = lines[:start] + table + [sources["VDD"], sources["VSS"]] + tail + lines[end:]
+    text = "\n".join(updated) + "\n"
+    with open(toml_path) as config:
+        if config.read() == text:
+            return
+    with open(toml_path, "w") as config:
+        config.write(text)
+    print(f"floorplan: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS feed points")
+
+
+USAGE = """usage: openroad -python -exit floorplan.py -- STEP ...
+  outline DB MK        die and core areas from the lane master's size, as make variables
+  place DB OUT BUMPS   lanes, halos, pins and scan flops; the bump grid for pdn.tcl
+  sources DB TOML      feed points under each bump on the M9 straps, into the sign-off configuration"""
+
+
+def main(argv):
+    steps = {"outline": (write_outline, 2), "place": (place, 3), "sources": (write_sources, 2)}
+    if argv and argv[0] == "--":
+        argv = argv[1:]
+    if not argv or argv[0] not in steps or len(argv) != steps[argv[0]][1] + 1:
+        sys.exit(USAGE)
+    function, _ = steps[argv[0]]
+    function(*argv[1:])
+
+
+main(sys.argv[1:])
