@@ -12,6 +12,10 @@ link load, the six credit edges, memory port sharing, the readout load, the macr
 outline, the lane edge pin counts, the central channel tracks, the port budgets, the SRAM read
 time with its derate and the IR split.
 
+The outcomes are those of ``signoff run signoff/silverfish.toml --only lock,design,bench`` at
+commit f88ee79, in which all seven testbench runs passed. Rows that need the routed design are
+marked as not run.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 29 9 27 20 10
@@ -29,23 +33,23 @@ time with its derate and the IR split.
      - high, the link stops
      - Only fresh credits share the OR. Released and initial credits go through the owed-credit
        counter, and a fresh credit goes first.
-     - ``+test=credit``, ``+test=backpressure``
-     - not yet run
+     - ``+test=credit``
+     - passes in the sign-off bench
    * - R2
      - A lane with 15 free words receives 16 beats back to back. The first eight writes still
        return credits, and the 16th lands on a word of an unread snapshot.
      - high, data corrupted
      - A credit is fresh only if at least 8 words stay free after the write.
-     - ``+test=backpressure``
-     - not yet run
+     - ``+test=credit``, ``+test=integration_backpressure``
+     - passes in the sign-off bench
    * - R3
      - A lane that holds all 8 credits is stopped for a table reload. Its stream no longer runs,
        nothing releases the credits, and the other seven lanes get no data.
      - high, the link stops
      - A stop empties the buffer and releases every withheld credit. Steering then drops the
        lane's beats with fresh credits. A framing discard also frees words.
-     - ``+test=backpressure``
-     - not yet run
+     - ``+test=credit``
+     - passes in the sign-off bench
    * - R4
      - The bank swaps when the stream starts the next snapshot. At P = 4 the power writes of the
        last segment land after the swap, and pixels 1020 to 1023 go into the new bank in write
@@ -53,31 +57,31 @@ time with its derate and the IR split.
      - high, wrong image
      - Bank and write bit travel with the segment flags. A bank is ready only after its last
        write has retired.
-     - ``+test=integration``, ``+test=workload``
-     - not yet run
+     - ``+test=workload``, ``+test=integration_backpressure``
+     - passes in the sign-off bench
    * - R5
      - The readout chain has one stage per column. The first word of the next packet meets the
        last word of the previous one at a chain stage, a word is lost and ``rd_last`` moves.
      - high, corrupt stream
      - A packet starts only after every read of the previous one has returned.
-     - ``+test=workload`` (all lanes ready together), ``+test=integration`` (lanes 1 and 2
-       stopped)
-     - not yet run
+     - ``+test=workload`` (all lanes ready together), ``+test=integration_backpressure`` (lanes 1
+       and 2 stopped)
+     - passes in the sign-off bench
    * - R6
      - A sync pulse in the middle of an ingest round puts one time sample into integration N for
        some lanes and N + 1 for the others.
      - medium, wrong integration windows
      - The sync is latched and applied at the next round-start first beat. The integration notes
        require each time sample to start with that channel.
-     - ``+test=integration``, ``+test=workload``
-     - not yet run
+     - ``+test=workload``, ``+test=integration_backpressure``
+     - passes in the sign-off bench
    * - R7
      - At P = 3 the last segment covers pixels 1023 to 1025. Pixel 1024 wraps to word 0 and
        overwrites pixel 0. P = 4 hides the fault.
      - medium, wrong image at an accepted P
      - A valid mask in the segment flags, and the power unit skips invalid slots.
-     - ``make model-p3 model-p5``
-     - not yet run
+     - ``make model-p3 model-p5 model-p6``
+     - passes at P = 3, 5 and 6 (``runs/processors.rst``)
    * - R8
      - A clock trunk fed from the west pin reaches the east strip about 250 ps late, beyond the
        port-register skew limit, and the credit return from ``u_lane3`` needs over 1,000 ps.
@@ -86,7 +90,7 @@ time with its derate and the IR split.
        latency target.
      - sign-off clocks check at SS and FF, flat timing script on the ``u_lane3`` and
        ``u_lane7`` credit paths and steer_reg to ``u_lane7`` at 930 and 897 ps
-     - not yet run
+     - not run yet, because the top has no clock tree
    * - R9
      - The placeholder power of the fakeram Liberty views and the specification figure are both
        counted, so a 2.5 mW macro counts about 5.5 mW.
@@ -94,15 +98,15 @@ time with its derate and the IR split.
      - The flow and sign-off read Liberty copies without power groups, so each macro counts its
        figure. Every SRAM clock is gated on its access enable.
      - sign-off power and IR checks on the ``+test=workload`` activity
-     - not yet run
+     - Liberty copies are in the flow, power and IR not run yet
    * - S1
      - A discarded snapshot took the one-time integration mark with it, and one lane merged two
        integrations into one image.
      - high, wrong image
      - Every first beat carries the integration number, and a lane starts a new image when the
        number changes.
-     - ``+test=framing``, ``+test=integration``
-     - not yet run
+     - ``+test=framing``, ``+test=integration_backpressure``
+     - passes in the sign-off bench
    * - S2
      - The channelizer leaves reset after the imager and misses the initial credits, so the link
        runs with fewer than 8 credits or none.
@@ -110,21 +114,21 @@ time with its derate and the IR split.
      - The imager holds the link for 64 cycles before the initial credits, and the integration
        notes bound the channelizer's reset.
      - ``+test=reset_core``, ``+test=credit``
-     - not yet run
+     - passes in the sign-off bench
    * - S3
      - A restarted lane adds new snapshots to the image left from before its stop. A lane first
        started before any sync adds to uninitialized memory.
      - medium, wrong image
      - A stop discards the open image, and the first snapshot after every start writes.
-     - ``+test=integration``
-     - not yet run
+     - ``+test=integration_backpressure``
+     - passes in the sign-off bench
    * - S4
      - The asynchronous reset assertion reaches synchronous-reset flops with different delays.
        An APB request flop can capture 1 while its address bits capture 0.
      - medium, spurious register access
      - Two ordinary flops after each reset synchronizer make the assertion clocked.
      - ``+test=reset_core``, ``+test=reset_apb``, sign-off timing of the reset paths
-     - not yet run
+     - passes in the sign-off bench, reset path timing not run yet
    * - S5
      - Two running lanes on one channel both take a beat and both return a credit, and the link
        gains credits until a buffer is overwritten.
@@ -132,4 +136,4 @@ time with its derate and the IR split.
      - A ``LANE_CTRL`` write that would leave two running lanes on one channel is refused with
        ``pslverr``.
      - ``+test=apb``
-     - not yet run
+     - passes in the sign-off bench

@@ -51,13 +51,18 @@ No function was added or removed to approach the estimate.
 Top
 ---
 
-The top synthesizes with the lane as a black box (``build/silverfish/reports/asap7/silverfish/base/synth_stat.txt``)::
+The top's first synthesis took the lane as a black box from its RTL ports
+(``build/silverfish/reports/asap7/silverfish/base/synth_stat.txt``)::
 
     7871 1.31E+03 cells
 
-The top's 7,871 cells are below the estimate of 12,000. They hold the ingest and steering
+These are 7,863 cells and the eight lane instances. After the readout changes of commit
+ae6318a, and with the lane read as its Liberty view, the count is 7,936, of which 7,928 are the
+top's own. Both are below the estimate of 12,000. The top holds the ingest and steering
 registers, the credit return, the APB bridge and its synchronizers, the configuration
-registers, the sync logic and the readout unit with its FIFO.
+registers, the sync logic, the readout unit with its FIFO, and the pipeline registers of the
+buses along the central channel. The top's synthesis maps to all three threshold voltages, and
+1,209 of the first 7,863 cells were SLVT (15%).
 
 Not run
 -------

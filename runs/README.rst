@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are setup at the slow
+corner, hold the worst hold slack at the fast corner, each in ps at 930 ps. Before the clock
+tree the clocks are ideal and the wires estimated. Area is the standard-cell and macro area of
+the level, the lanes counted as macros at the top. The records beside this file describe each
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area, um2
+     - record
+   * - lane 1
+     - 26ca792
+     - detailed placement
+     - +33.8
+     - 0
+     - -14.8
+     - not routed
+     - not run
+     - 11,455
+     - ``lane_place.rst``
+   * - top 1
+     - 26ca792
+     - detailed placement
+     - -83.8
+     - -2,316
+     - -9.3
+     - not routed
+     - not run
+     - 185,802
+     - ``silverfish_place.rst``
+   * - top 2
+     - working tree
+     - detailed placement
+     - -17.8
+     - -1,413
+     - -6.8
+     - not routed
+     - not run
+     - 185,799
+     - ``silverfish_place.rst``
+   * - top 3
+     - working tree
+     - detailed placement
+     - +55.1
+     - 0
+     - -6.8
+     - not routed
+     - not run
+     - 185,816
+     - ``silverfish_place.rst``
+   * - top 4
+     - ae6318a
+     - detailed placement
+     - +55.0
+     - 0
+     - -6.2
+     - not routed
+     - not run
+     - 185,784
+     - ``silverfish_place.rst``
