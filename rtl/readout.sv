@@ -45,8 +45,13 @@ module readout (
   logic [7:0]       ready_q;
   logic [7:0][15:0] intg_q;
   logic [7:0][15:0] count_q;
+  logic [7:0]       saturated;
   logic [7:0]       saturated_q;         // flag bit 0, the lanes tie the others to 0
   logic [7:0][7:0]  channel_q;
+
+  for (genvar l = 0; l < 8; l++) begin : g_flag
+    assign saturated[l] = img_flags[l][0];
+  end
 
   always_ff @(posedge clk) begin
     if (!local_rst_n_q) begin
@@ -57,12 +62,10 @@ module readout (
   end
 
   always_ff @(posedge clk) begin
-    intg_q    <= img_intg;
-    count_q   <= img_count;
-    for (int l = 0; l < 8; l++) begin
-      saturated_q[l] <= img_flags[l][0];
-    end
-    channel_q <= lane_channel;
+    intg_q      <= img_intg;
+    count_q     <= img_count;
+    saturated_q <= saturated;
+    channel_q   <= lane_channel;
   end
 
   // RETURN CHAIN
