@@ -1,4 +1,4 @@
-"""Hold a placed level and its flow settings to the floorplan and scan targets of the specification.
+"""Hold a placed level and its flow settings to the floorplan, scan and SLVT targets of the specification.
 
 Run inside OpenROAD: openroad -python -exit scripts/check_floorplan.py LEVEL ODB CONFIG_MK
 With --selftest, each rule is also run on a copy of the database that breaks it, and must fail.
@@ -32,6 +32,8 @@ TOP_SIDES = [
     (r"^(snap_sync|pclk|presetn|psel|penable|pwrite|paddr|pwdata|pstrb|pprot|prdata|pready|pslverr)", "N"),
 ]
 MAX_LAYER = {"lane": "M5", "silverfish": "M7"}
+SLVT_SHARE = 0.28                        # of the standard cells, per level
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -278,12 +280,26 @@ def check_top(block, result):
     result.rule("channels", gaps)
 
 
+def check_slvt(block, result):
+    counts = {"SL": 0, "L": 0, "R": 0}
+    for inst in block.getInsts():
+        match = VT_SUFFIX.search(inst.getMaster().getName())
+        if match:
+            counts[match[1]] += 1
+    total = sum(counts.values())
+    share = counts["SL"] / total if total else 1.0
+    result.rule("slvt_share", [] if total and share <= SLVT_SHARE else
+                [f"{counts['SL']} of {total} cells, {share:.3f} over {SLVT_SHARE}"])
+    print(f"      SLVT {counts['SL']} of {total} standard cells, {share:.3f}")
+
+
 def run(level, block, config_text):
     result = Result()
     check_macros_legal(block, result)
     check_supplies(block, result)
     check_sides(block, result, LANE_SIDES if level == "lane" else TOP_SIDES)
     check_layers(block, result, config_text, level)
+    check_slvt(block, result)
     if level == "lane":
         check_lane(block, result)
     else:
@@ -329,6 +345,20 @@ def selftest(level, path, config_text):
         driver = next(iterm for iterm in out.getITerms() if iterm.isOutputSignal())
         driver.getInst().findITerm("SI").disconnect()
 
+    def swap_to_slvt(block):
+        db = block.getDataBase()
+        insts = [inst for inst in block.getInsts() if inst.getMaster().getName().endswith("_ASAP7_75t_L")]
+        for inst in insts[:len(insts) // 3]:
+            twin = db.findMaster(inst.getMaster().getName()[:-1] + "SL")
+            if twin is not None:
+                inst.swapMaster(twin)
+
+    def widen_channel(block):
+        inst = block.findInst("u_lane1")
+        x, y = inst.getLocation()
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x + 2 * block.getDbUnitsPerMicron(), y)
+
     def stretch_die(block):
         die = block.getDieArea()
         block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + die.dx() // 4, die.yMax()))
@@ -337,7 +367,9 @@ def selftest(level, path, config_text):
              (move_pin, "pin_sides"),
              (open_supply, "supplies_connected"),
              (wrong_layer_setting, "routing_layers")]
-    cases += [(cut_chain, "scan_chains")] if level == "lane" else [(stretch_die, "outline_aspect")]
+    cases += [(swap_to_slvt, "slvt_share")]
+    cases += [(cut_chain, "scan_chains")] if level == "lane" else [(stretch_die, "outline_aspect"),
+                                                                   (widen_channel, "channels")]
     missed = []
     for change, rule in cases:
         _, block = load(path)
