@@ -54,3 +54,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["img_flags[1]", "img_flags[2]", "img_flags[3]", "img_flags[4]", "img_flags[5]", "img_flags[6]", "img_flags[7]"]
+reason = "flag bits 1 to 7 of the image header are 0 by the readout packet format, and the top reads bit 0 alone"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset comes registered from the top and has no synchronizer for test_mode to bypass"

@@ -381,6 +381,7 @@ module silverfish_tb;
       presetn = 1'b0;
       channelizer_rst_n = 1'b0;
       wait_pclk(6);
+      design_checks_on = 1'b1;
       presetn = 1'b1;
       wait_pclk(1);
       @(negedge clk);
@@ -1537,6 +1538,18 @@ module silverfish_tb;
 
   // RUN SELECTION
   Bench bench;
+
+  // The design's assertions are off until the power-on reset has reached every register.
+  // The reset synchronizers end in two plain flops, so for the first edges the logic runs on
+  // whatever state it powered up in, and a gate-level run that starts every flop at random
+  // would check the assertions on that state.
+  logic design_checks_on = 1'b0;
+
+  initial
+    $assertoff;
+
+  always @(posedge design_checks_on)
+    $asserton;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
