@@ -11,6 +11,7 @@ all: signoff
 
 include flow/lane.mk
 include flow/silverfish.mk
+include scripts/scan_shift.mk
 include scripts/four_state.mk
 
 # MODEL AND BENCH DATA
