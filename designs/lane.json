@@ -57,7 +57,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=integration_backpressure"
     ]
   },
   "spec": "doc/specification.rst",

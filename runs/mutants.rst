@@ -54,3 +54,56 @@ listed as a weakness of the bench.
 
 The other first-run survivors were not in the second draw, so their new tests were checked
 only by reading the changed runs, not by running those mutants again.
+
+The lane's run
+--------------
+
+``signoff run signoff/lane.toml`` draws its own 30 mutants from the lane's netlist and, at
+commit 7e4029f, ran them against the workload alone, the one bench run that
+``designs/lane.json`` then named::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+======  ==============================================================  =========================
+number  change                                                          outcome
+======  ==============================================================  =========================
+4       processor 3's ``in_valid`` stuck at 1 in ``in_valid && in_last``  not observable, see below
+7       ``release_now`` inverted in the lane's credit count               new check in the workload
+8       image bank 3's clock gate enable stuck at 1                       not observable, see below
+16      the power unit's ``add_overflow`` stuck at 0                      new stimulus and check
+28      ``stalled_q`` stuck at 1 in the stall count                       caught by
+                                                                         ``integration_backpressure``
+104     bit 10 of the open image's snapshot count stuck at 0              not reachable, see below
+======  ==============================================================  =========================
+
+The changes to the bench (commit of this record):
+
+- Survivor 7. In the workload, lane 0 gets 31 beats of an eighth snapshot, which stays open.
+  The run checks that the channelizer holds 1 credit and that ``LANE_STATUS`` reads 7 withheld,
+  then that all 8 credits come home once a snapshot retires. A copy of the RTL with the mutant
+  fails with ``apb: read of 1000: 00000035, expected 00000735``.
+- Survivor 16. LOUD now has antennas 0 to 10 at -8 - 8j, so that at shift 0 neither LOUD nor
+  LOUDER saturates a power, and only their sum saturates every fourth pixel. The header flag
+  of lane 3 can then come only from the accumulation. The mutated copy fails with
+  ``lane 3 integration 1: flags 00, expected 01``. Power saturation keeps its own case in a new
+  snapshot, SATURATING, for lane 5's first image.
+- ``designs/lane.json`` now names ``integration_backpressure`` beside the workload, so that the
+  lane's own mutant runs see the stall count and the accumulation overflow.
+
+Survivors left, with the reason:
+
+- Survivor 4. The ``last`` flag travels with ``valid`` as a one-cycle pulse, and only the valid
+  flops are reset, so ``in_last`` without ``in_valid`` at processor 3 arises only when a core
+  reset catches a segment end in flight. It reaches processor 3 at most 9 edges into the
+  reset, which the interface requires to last 16 cycles, and during reset the chain's valid is
+  held clear. The mutant then loads chain registers that are overwritten before they are read.
+  A reset shorter than the interface allows would show it.
+- Survivor 8. The clock of image bank 3 runs every cycle. The kit's SRAM model drives its read
+  data unknown after an edge with its enable low, and the design samples an image bank's read
+  data only in the cycle after an enabled edge, so the change costs clock power only.
+- Survivor 104. The bit first sets at the 1,024th snapshot of one integration, 67.1 million
+  cycles at P = 4, about 150 times the whole workload. No register presets the count.
+
+The mutated copies were built from the RTL with the same change at the source line and run
+with the sign-off bench's own build command. The lane's mutant check itself has not been run
+again with the new bench.

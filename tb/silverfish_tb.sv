@@ -33,6 +33,7 @@ module silverfish_tb;
   localparam int LOUD = 64;                 // snapshots made by the bench, see load_files
   localparam int LOUDER = 65;
   localparam int BRIGHT = 66;
+  localparam int SATURATING = 67;
 
   // CLOCKS AND RESETS
   real         period_ns = 0.93;          // +period_ns, applied to every phase that is measured
@@ -156,7 +157,7 @@ module silverfish_tb;
   );
 
   // BENCH DATA
-  logic [63:0]  volt      [SNAPSHOT_LINES + 3 * BEATS];   // snapshots 64 to 66 are made by the bench
+  logic [63:0]  volt      [SNAPSHOT_LINES + 4 * BEATS];   // snapshots 64 to 67 are made by the bench
   logic [127:0] gain_seed [256];
   logic [63:0]  step      [256];
   logic [7:0]   shift_file [1];
@@ -620,22 +621,30 @@ module silverfish_tb;
           finish_run();
         end
 
-      // Snapshot LOUD has antennas 0 to 11 and LOUDER antennas 0 to 3 at -8 - 8j, the rest 0.
-      // At shift 0 under the unit table LOUD saturates the power of every fourth pixel, and
-      // LOUDER added to it saturates the sum of two more pixels in four.
-      for (int b = 0; b < 3 * BEATS; b++)
+      // Snapshot LOUD has antennas 0 to 10 and LOUDER antennas 0 to 3 at -8 - 8j, the rest 0.
+      // At shift 0 under the unit table neither power saturates, but LOUDER added to LOUD
+      // saturates the sum of every fourth pixel, so only the sum can set the saturation flag.
+      for (int b = 0; b < 4 * BEATS; b++)
         volt[SNAPSHOT_LINES + b] = 64'h0;
       volt[LOUD * BEATS] = 64'h8888_8888_8888_8888;
-      volt[LOUD * BEATS + 1] = 64'h0000_0000_8888_8888;
+      volt[LOUD * BEATS + 1] = 64'h0000_0000_0088_8888;
       volt[LOUDER * BEATS] = 64'h0000_0000_8888_8888;
 
       // Snapshot BRIGHT has antennas 16 to 254 at 7 and antenna 255 at 6, the rest 0. Under
       // the unit table every pixel then sums to 768 x 1679 = 1,289,472 in I and 0 in Q, and
       // its power at shift 9 is three quarters of full scale. Sums of random voltages stay
-      // far smaller, so only this snapshot takes the power unit to the top of its range.
+      // far smaller, so only this snapshot and SATURATING take the power unit to the top of
+      // its range.
       for (int b = 2; b < BEATS; b++)
         volt[BRIGHT * BEATS + b] = 64'h0707_0707_0707_0707;
       volt[BRIGHT * BEATS + BEATS - 1] = 64'h0607_0707_0707_0707;
+
+      // Snapshot SATURATING has antennas 0, 1 and 16 to 255 at -8 and antenna 2 at -3, the rest
+      // 0. At shift 9 the power of every fourth pixel saturates, and the others come within 1%
+      // of full scale.
+      volt[SATURATING * BEATS] = 64'h0000_0000_000D_0808;
+      for (int b = 2; b < BEATS; b++)
+        volt[SATURATING * BEATS + b] = 64'h0808_0808_0808_0808;
     endtask
 
     // SUSTAINED WORKLOAD
@@ -681,6 +690,18 @@ module silverfish_tb;
       u_channelizer.stop_latency();
       note($sformatf("all 56 snapshots delivered, worst credit latency %0d", u_channelizer.worst_latency));
       apb_check(INTEGRATION_ADDRESS, 32'h0000_0004, 32'hFFFF_FFFF);
+
+      // Lane 0 holds 7 snapshots and takes 31 beats of an eighth, which stays open and is never
+      // streamed. The last 7 writes leave fewer than 8 words free, so their credits stay
+      // withheld until snapshot 0 retires.
+      u_channelizer.idle_check = 1'b0;
+      push_beats(WORKLOAD_CHANNEL, 56, 0, BEATS - 2);
+      expect_credits_held(1);
+      apb_check(lane_address(0, LANE_STATUS), STATUS_RUNNING | STATUS_OPEN | (32'd6 << 3) | (32'd7 << 8), 32'hFFFF_FFFF);
+      wait_register(lane_address(0, SNAPSHOTS), 32'd1, 2 * required_snapshot_cycles);
+      wait_credits_home(1000);
+      u_channelizer.idle_check = 1'b1;
+      apb_check(lane_address(0, LANE_STATUS), STATUS_RUNNING | STATUS_OPEN | (32'd5 << 3), STATUS_RUNNING | STATUS_OPEN | STATUS_SLOTS | STATUS_WITHHELD);
 
       // packets
       wait_packets(7 * required_snapshot_cycles);
@@ -1392,12 +1413,12 @@ module silverfish_tb;
       push_snapshot_with_sync(19, LOUD);
       push_snapshot(19, LOUDER);
       push_snapshot(20, 7);
-      push_snapshot(21, 8);
+      push_snapshot(21, SATURATING);
       push_snapshot(22, 56);
       push_snapshot(23, 58);
       expect_unit_packet(0, 1, 16, BRIGHT, -1, UNIT_SHIFT);
       expect_unit_packet(4, 1, 20, 7, -1, UNIT_SHIFT);
-      expect_unit_packet(5, 1, 21, 8, -1, UNIT_SHIFT);
+      expect_unit_packet(5, 1, 21, SATURATING, -1, UNIT_SHIFT);
       wait_credits_home(5000);
       apb_check(INTEGRATION_ADDRESS, 32'h0001_0001, 32'hFFFF_FFFF);
 
