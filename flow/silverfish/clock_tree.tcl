@@ -104,11 +104,14 @@ foreach column {0 1 2 3} {
     [[dict get $lanes $lane] findITerm clk] connect $net
   }
 }
-# The strips hang on a buffer of their own at the centre, so the mids see equal loads.
+# The east strip hangs on a buffer of its own at the centre, so the mids see equal loads. The
+# west strip takes the trunk's first stage beside the pin, because a branch back from the
+# centre would be 330 um of wire, whose delay does not scale between corners as the other
+# branches' cells do. Delay buffers after the tree bring it to the common target.
 set strips_net [clock_net clk_strips]
 clock_buffer clk_strips_buf $tap_master $centre $axis $root $strips_net
 foreach {name x} [list west $west_strip east $east_strip] {
-  set feed $strips_net
+  set feed [expr {$name eq "west" ? [[ord::get_db_block] findNet clk_trunk_0] : $strips_net}]
   set net [clock_net clk_strip_$name]
   clock_buffer clk_strip_buf_$name $tap_master $x $axis $feed $net
   dict set taps strip_$name [list $x $net]

@@ -1,6 +1,6 @@
-# Port budgets follow the built tree, so the constraints are read again before timing repair.
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
+# The tree is tuned on propagated clocks first. Port budgets count from the mean register
+# arrival, so the constraints are read only once the tuning is done.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # LATENCY TARGET
@@ -21,12 +21,15 @@ proc lane_insertion {liberty} {
   return $latest
 }
 
-# A register's branch is the branch buffer that it finds by walking up its clock net drivers.
-proc branch_of {iterm} {
+# A register's branch is the branch buffer that it finds by walking up its clock net drivers,
+# and its gate the first clock gate on that walk, if any. A gate moved up to its tap reports
+# the tap.
+proc clock_path {iterm} {
+  set gate ""
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      return ""
+      return {}
     }
     set driver ""
     foreach other [$net getITerms] {
@@ -35,38 +38,46 @@ proc branch_of {iterm} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      return {}
     }
     if {[string match clk_top_buf_* [$driver getName]]} {
-      return [$driver getName]
+      return [list [$driver getName] $gate]
+    }
+    if {$gate ne "" && [regexp {^clk_(column|strip)_buf_} [$driver getName]]} {
+      return [list [$driver getName] $gate]
+    }
+    if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
     }
     set iterm [$driver findITerm A]
     if {$iterm eq "NULL"} {
       set iterm [$driver findITerm CLK]
     }
     if {$iterm eq "NULL"} {
-      return ""
+      return {}
     }
   }
-  return ""
+  return {}
 }
 
-# Mean arrival of each branch's registers, slow corner.
-proc branch_means {} {
+# Mean arrival, slow corner, of the registers on each branch's free clock (gated 0) or behind
+# each clock gate (gated 1).
+proc register_means {gated} {
   set sums {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
-    set branch [branch_of $iterm]
-    if {$branch ne ""} {
-      dict lappend sums $branch [get_property $pin arrival_max_rise]
+    lassign [clock_path $iterm] branch gate
+    if {$branch eq "" || ($gate ne "") != $gated} {
+      continue
     }
+    dict lappend sums [expr {$gated ? $gate : $branch}] [get_property $pin arrival_max_rise]
   }
   set means {}
-  dict for {branch values} $sums {
-    dict set means $branch [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {key values} $sums {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
   return $means
 }
@@ -86,7 +97,7 @@ utl::info FLW 931 [format "Clock tree: latest lane tap %.1f ps, register target 
 set delay_cell BUFx4_ASAP7_75t_L
 set added 0
 set step_ps {}
-set before [branch_means]
+set before [register_means 0]
 for {set round 0} {$round < 4} {incr round} {
   set counts {}
   dict for {branch mean} $before {
@@ -111,7 +122,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   estimate_parasitics -placement
-  set after [branch_means]
+  set after [register_means 0]
   dict for {branch count} $counts {
     set each [expr {([dict get $after $branch] - [dict get $before $branch]) / $count}]
     dict set step_ps $branch [expr {max($each, 5.0)}]
@@ -119,10 +130,87 @@ for {set round 0} {$round < 4} {incr round} {
   set before $after
 }
 utl::info FLW 933 "Clock tree: $added delay buffers added to the branches."
-dict for {branch mean} [branch_means] {
+dict for {branch mean} [register_means 0] {
   utl::info FLW 932 [format "Clock tree: %s registers at %.1f ps, %.1f from the target." \
     $branch $mean [expr {$mean - $target}]]
 }
+
+# GATED SUBTREES
+# The tree builder gives each clock gate's registers a tree of their own, which comes out
+# earlier than the branch around it. Each gate gets delay buffers at its clock input until
+# its registers' mean meets the same target, in the same rounds as the branches.
+# Gates whose registers come out late are first moved up to their branch's tap, ahead of the
+# branch buffer and its tree, and a tree buffer left without loads is removed.
+set block [ord::get_db_block]
+set moved 0
+dict for {gate mean} [register_means 1] {
+  if {$mean - $target < 15.0} {
+    continue
+  }
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  lassign [clock_path $clock_pin] branch
+  if {$branch eq ""} {
+    continue
+  }
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [[[$block findInst $branch] findITerm A] getNet]
+  incr moved
+  set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 936 "Clock tree: $moved late clock gates moved up to their branch taps."
+
+set gate_added 0
+set step_ps {}
+set before [register_means 1]
+for {set round 0} {$round < 4} {incr round} {
+  set counts {}
+  dict for {gate mean} $before {
+    set each [expr {[dict exists $step_ps $gate] ? [dict get $step_ps $gate] : 30.0}]
+    set count [expr {int(($target - $mean) / $each)}]
+    if {$count < 1} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $gate]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin "$gate/CLK"] \
+        -location $location -buffer_name clk_gate_delay_$gate_added \
+        -net_name clk_gate_delay_$gate_added
+      incr gate_added
+    }
+    dict set counts $gate $count
+  }
+  if {![dict size $counts]} {
+    break
+  }
+  estimate_parasitics -placement
+  set after [register_means 1]
+  dict for {gate count} $counts {
+    set each [expr {([dict get $after $gate] - [dict get $before $gate]) / $count}]
+    dict set step_ps $gate [expr {max($each, 5.0)}]
+  }
+  set before $after
+}
+utl::info FLW 934 "Clock tree: $gate_added delay buffers added before the clock gates."
+dict for {gate mean} [register_means 1] {
+  utl::info FLW 935 [format "Clock tree: registers behind %s at %.1f ps, %.1f from the target." \
+    $gate $mean [expr {$mean - $target}]]
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
 
 detailed_placement
 estimate_parasitics -placement

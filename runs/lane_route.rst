@@ -1,0 +1,92 @@
+Lane to GDS
+===========
+
+``make lane-finish`` took the placed lane through the clock tree, timing repair, global and
+detailed routing on M1 to M5, fill and GDS on 6 threads. The clock tree is the flow's own,
+with the constraints read again after it (``flow/lane/post_cts.tcl``) so that the port
+budgets follow the built tree.
+
+Run 1
+-----
+
+At commit 7e4029f (lane inputs as at 26ca792). Detailed routing took 1 h 21 min and ended
+clean::
+
+    [INFO DRT-0199]   Number of violations = 10309.   (iteration 0)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 243970 um.
+    Total number of vias = 463299.
+
+Global routing had no overflow. The flow's final report (``6_finish.rpt``, both corners
+loaded, one SPEF)::
+
+    wns max -3.45
+    tns max -22.14
+    clk period_min = 933.45 fmax = 1071.30
+    239.99 setup skew
+
+The skew is between the macro clock gates, which sit near the root (97 ps), and the latest
+registers (307 ps).
+
+``signoff run signoff/lane.toml -j 4`` on this database (whole run, both modes)::
+
+    PASS  placement, size, design, equiv, grid, lvs, crossings, coverage, bench,
+          parasitics, corners, exceptions, clocks, constrained, sdc, macros, routing
+    FAIL  structure    constant_output: img_flags[1] to img_flags[7]; unread_input: test_mode
+    FAIL  electrical   slew/func/SS: 21 pins over; worst u_image_store/u_image2/u_clock_gate/u_icg/GCLK 0.3871 ns (at most 0.32)
+                       port_buffers: scan_out[0] to scan_out[3] meet logic with no buffer
+    FAIL  slack        setup/func/SS: -0.001648 ns, u_power/s3_pixel[1] to u_power/pw_saturated, 3 endpoints
+                       hold/func/FF: -0.008614 ns, rst_n to vin_valid_port_q, 3 endpoints
+                       (hold misses of the same ports at SS and TT, and in shift)
+    FAIL  gatesim      fails from seed1, seed2, seed3, ones: ingest.sv:131 lane_select_onehot
+    FAIL  mutants      83.333 % (at least 85), 25 of 30 caught
+    FAIL  rtl          122 of 3565 registers' next states differ from the RTL
+    ERROR power, ir    the workload test=workload fails on the final netlist: no verdict after 40 minutes
+    ERROR record       runs/signoff.csv has no row for lane
+    SIGNOFF FAIL lane (not signed off): 19 passed
+
+The run took 64 minutes. Its figures, from ``build/signoff/lane/report.json``:
+
+======================  ==========================================
+figure                  value
+======================  ==========================================
+utilization             54.0%
+die                     145.152 x 158.220 um (22,966 um2)
+placed cells            44,575, with 3,755 registers
+router and DRC errors   0 and 0 (11,842 markers of the stock kind)
+setup slack             -1.6 ps (func, SS)
+hold slack              -8.6 ps (func, FF)
+clock latency and skew  280 ps and 29 ps at SS, 177 ps at FF
+port skew               17 ps
+line and branch cover   98.3% and 95.6%
+======================  ==========================================
+
+The mutants check is answered in ``runs/mutants.rst``. The rtl check lists 33 registers of the
+RTL that the netlist lacks: the low three bits of the rotation products
+(``g_rotate.product_i`` and ``product_q``) and of the front end's seed and next phasors, and
+bit 0 of the segment base. They are constant, so synthesis removes them. The check's random
+runs start them at random values in the RTL, and their fan-out (the accumulators and result
+chain of processor 0, 122 registers) then differs. The RTL should not hold bits that are
+always 0. The power check runs the workload on eight lanes of gates, which gave no verdict in
+its 40 minutes.
+
+Diagnosis and fixes
+~~~~~~~~~~~~~~~~~~~
+
+- The ten macro clock gates are ``ICGx1`` from the wrappers, and each drives one macro clock
+  pin with a slew of 0.38 ns at SS. The flow may not size them, because ``ICG*`` is barred so
+  that synthesis maps no clock gate of its own. ``post_cts.tcl`` now swaps them to ``ICGx3``.
+- The last flop of each chain drives both its logic and ``scan_out``. ``post_cts.tcl`` now
+  puts a buffer of its own on each scan output.
+- The flow's slack at the end was within 10 ps of sign-off's. The repair after the clock tree
+  now uses a setup margin of 10 ps and a hold margin of 20 ps, with slew and capacitance
+  margins of 10%.
+- The flag bits and ``test_mode`` are listed under ``[[allow]]`` in ``signoff/lane.toml`` with
+  their reasons.
+- The gate-level simulations fail in the first cycle. The sign-off bench starts every flop
+  at a random value, and the two plain flops at the end of each reset synchronizer hold that
+  value until two clock edges have passed, so the top's RTL assertions are checked on random
+  state before the clocked reset arrives. The silicon runs those two cycles the same way, and
+  the reset then clears the state. The assertions need a qualifier that disables them until
+  the reset has been applied once. This is open.

@@ -1,0 +1,114 @@
+Top clock tree and routing
+==========================
+
+``make top-cts`` and ``make top-finish`` take the placed top through the clock tree, global
+and detailed routing on M2 to M7, and GDS. The runs here read the lane's views written from
+the routed lane of ``runs/lane_route.rst``, run 1, so the top was synthesized and placed again
+first (placement: worst setup slack -30.7 ps at SS, TNS -30.7 ps, from
+``3_place_timing.rpt``). That placement is not in the run table of placements, and its
+picture was not kept.
+
+Clock tree, run 1
+-----------------
+
+``flow/silverfish/clock_tree.tcl`` builds the trunk from the west pin along the central
+channel's axis to the centre of the lane columns, a balanced tree to one tap per lane column
+and one per strip, and a branch buffer at each tap for the top's registers nearby. After the
+tree, ``flow/silverfish/post_cts.tcl`` adds delay buffers to each branch until the mean of its
+registers meets one target, the latest lane tap plus the lane's own insertion delay from its
+Liberty view::
+
+    Clock tree: latest lane tap 489.0 ps, register target 763.5 ps.
+    Clock tree: 9 delay buffers added to the branches.
+    Clock tree: clk_top_buf_column_0 registers at 760.2 ps, -3.3 from the target.
+    Clock tree: clk_top_buf_column_1 registers at 765.4 ps, 1.8 from the target.
+    Clock tree: clk_top_buf_column_2 registers at 764.8 ps, 1.3 from the target.
+    Clock tree: clk_top_buf_strip_west registers at 752.6 ps, -10.9 from the target.
+    Clock tree: clk_top_buf_column_3 registers at 758.0 ps, -5.5 from the target.
+
+The branch means meet the target at the slow corner, but repair after the tree then found
+2,379 hold misses and left the worst at -103.5 ps after 2,680 hold buffers::
+
+    [INFO RSZ-0046] Found 2379 endpoints with hold violations.
+    final |       0 |    2680 |            0 |    +0.1% | -103.446 | -8072.657 | u_ingest.ing_data_q[14]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst path at the fast corner runs from the input port ``ing_data[14]`` to its ingest
+register. The port's budget counts from the clock arrival at the reference register that
+``at_mean_arrival`` chose when the constraints were read, ``u_readout.u_fifo.rd_data[63]``,
+which is clocked through the FIFO's data gate at 443.9 ps. The ingest register is clocked at
+570.7 ps. Two causes stand out:
+
+- The registers behind clock gates (the readout FIFO's 16 slots and its data register, over
+  1,000 flops) get their own trees, which the branch tuning does not balance, and they pull
+  the mean arrival and the reference register early.
+- The constraints are read once, before the branch delays are added, so the reference
+  register is chosen on the arrivals of the bare tree.
+
+Global routing
+--------------
+
+Global routing of this tree ran its 30 extra iterations against overflow for about an hour
+(on 6 threads beside the lane's routing) and did not end clean. The congestion reports counted
+433, 109, 176, 63 and 27 overflowing edges after 5, 10, 15, 20 and 25 iterations, each with an
+overflow of 1, horizontal, in the central channel between x = 200 and 400 um and a few over the
+north lanes::
+
+    violation type: Horizontal congestion
+        comment: capacity:23 usage:24 overflow:1
+        bbox = (372.2100, 162.4500) - (372.7800, 163.0200) on Layer -
+
+The router then dropped the non-default rule of ``clk_top_column_1`` and started another 30
+iterations, and the run was stopped. The top has no routed database or GDS yet.
+
+Clock tree, run 2
+-----------------
+
+``post_cts.tcl`` was changed to tune the tree before reading the constraints, so that the
+reference register is chosen on the final arrivals, and to give the registers behind each
+clock gate delay buffers of their own when they are early. At the slow corner the gated
+registers turned out to be late, not early::
+
+    Clock tree: 12 delay buffers added to the branches.
+    Clock tree: clk_top_buf_column_3 registers at 745.4 ps, -18.2 from the target.
+    Clock tree: 0 delay buffers added before the clock gates.
+    Clock tree: registers behind u_readout.u_fifo.u_data_gate.u_icg at 826.6 ps, 63.1 from the target.
+    Clock tree: registers behind u_readout.u_fifo.g_slot\[2\].u_gate.u_icg at 858.8 ps, 95.3 from the target.
+
+while at the fast corner the same data register was clocked 127 ps before the ingest
+registers. Repair still left -85.7 ps of hold after 2,587 buffers::
+
+    final |       0 |    2587 |            0 |    +0.1% | -85.669 | -6267.518 | u_ingest.ing_data_q[14]$_DFF_P_/D
+
+The branches differ in what their delay is made of. The west strip's branch ran from the
+centre back to the west edge, about 330 um of wire with few cells, and wire delay is the same
+at both corners here, while the gated subtrees are mostly cells (an RVT clock gate and LVT
+buffers), whose delay nearly doubles from FF to SS. A tree balanced at one corner was then
+127 ps apart at the other.
+
+Clock tree, runs 3 to 5
+-----------------------
+
+Three changes followed, each judged after the tree stage:
+
+- Run 3: ``clock_tree.tcl`` feeds the west strip from the trunk's first stage beside the pin,
+  and delay buffers bring it to the target. Worst hold after repair went from -85.7 to
+  -42.0 ps, still with 2,581 hold buffers, most of them (over 2,000) in front of the readout
+  FIFO's gated slots, which were 60 to 95 ps late at SS.
+- Run 4: ``post_cts.tcl`` moves each late clock gate up to its branch's tap, ahead of the
+  branch buffer and its tree (22 gates). The moved gates then fell out of the tuning, which
+  walks up to a branch buffer, and setup missed by 58 ps.
+- Run 5: the walk also stops at a tap for a moved gate, and the gates get delay buffers to
+  the target. All 25 gated subtrees came within -14.0 to +8.0 ps of the target at SS::
+
+    Clock tree: 32 delay buffers added to the branches.
+    Clock tree: 22 late clock gates moved up to their branch taps.
+    Clock tree: 109 delay buffers added before the clock gates.
+    [INFO RSZ-0046] Found 1699 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1734 hold buffers.
+    final |       0 |    1734 |            0 |    +0.1% | -34.806 | -616.186 | u_lane4/scan_in[0]
+
+  Setup met after repair (+6.1 ps). The tree is still balanced at SS only, and 1,734 hold
+  buffers remain.
+
+TOPROUTE2
