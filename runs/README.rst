@@ -3,7 +3,8 @@ Runs
 
 One row for each run of the flow that decided something. WNS and TNS are setup at the slow
 corner, hold the worst hold slack at the fast corner, each in ps at 930 ps. Before the clock
-tree the clocks are ideal and the wires estimated. Area is the standard-cell and macro area of
+tree the clocks are ideal and the wires estimated. After the clock tree the figures are the
+flow's repair results, and for a routed run sign-off's. Area is the standard-cell and macro area of
 the level, the lanes counted as macros at the top. The records beside this file describe each
 run.
 
@@ -70,3 +71,33 @@ run.
      - not run
      - 185,784
      - ``silverfish_place.rst``
+   * - lane 2
+     - 7e4029f
+     - GDS, sign-off run
+     - -1.6
+     - -22.1
+     - -8.6
+     - 0
+     - 0
+     - 22,966 die
+     - ``lane_route.rst``
+   * - top 5
+     - 7e4029f
+     - global route, stopped
+     - +2.9
+     - not read
+     - -103.5
+     - 27 edges
+     - not run
+     - 225,650 die
+     - ``silverfish_route.rst``
+   * - top 6
+     - 518ece9
+     - clock tree
+     - +6.1
+     - not read
+     - -34.8
+     - not run
+     - not run
+     - 225,650 die
+     - ``silverfish_route.rst``

@@ -10,42 +10,54 @@ a later timing ECO on the frozen netlist is to take it to 897 ps (1.115 GHz).
 
 ![placed top level, eight lanes in two rows](runs/silverfish_place.png)
 
-**Status: not signed off.** Both levels are placed at 930 ps on their generated floorplans, and
-the testbench and mutant analysis pass. Clock trees, routing, GDS and the whole sign-off run of
-either level have not been completed yet. The figures below come from runs at commit `ae6318a`.
-The lane's placement ran at `26ca792`, whose lane RTL and flow inputs are the same, and the
-mutant analysis at `f88ee79`, before the readout changes of `ae6318a`.
+**Status: not signed off.** Both levels are placed at 930 ps on their generated floorplans.
+The lane has been routed to GDS once and has had one whole `signoff run` (SIGNOFF FAIL, 19
+checks passed, misses listed in `signoff/pending`); a second lane round with the fixes from
+that run is in progress. The top has a clock tree but no routed database yet. The figures
+below name their run and commit.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cycles per snapshot per lane, all lanes busy | at most 65,536 | 65,536 | `+test=workload`, sign-off bench |
-| credit latency without back-pressure | at most 6 cycles | 6 | `+test=workload`, `+test=credit` |
-| lane cells (estimate 26,000) | | 45,173 at synthesis | `runs/synthesis.rst` |
-| top cells (estimate 12,000) | | 7,928 at synthesis | `runs/synthesis.rst` |
-| lane setup slack at SS, placed, 930 ps | no worse than -46 ps | +33.8 ps | `runs/lane_place.rst` |
-| top setup slack at SS, placed, 930 ps | no worse than -46 ps | +55.0 ps | `runs/silverfish_place.rst` |
-| lane utilization | 54% | 52.9% placed | `runs/lane_place.rst` |
+| cycles per snapshot per lane, all lanes busy | at most 65,536 | 65,536 | `+test=workload`, sign-off bench, `a91a713` |
+| credit latency without back-pressure | at most 6 cycles | 6 | `+test=workload`, `+test=credit`, `a91a713` |
+| lane cells (estimate 26,000) | | 45,173 at synthesis | `runs/synthesis.rst`, `26ca792` |
+| top cells (estimate 12,000) | | 7,928 at synthesis | `runs/synthesis.rst`, `ae6318a` |
+| lane setup slack at SS, placed, 930 ps | no worse than -46 ps | +33.8 ps | `runs/lane_place.rst`, `26ca792` |
+| top setup slack at SS, placed, 930 ps | no worse than -46 ps | +55.0 ps | `runs/silverfish_place.rst`, `ae6318a` |
+| lane setup and hold, routed, SS and FF, both modes | 0 ps | -1.6 ps setup, -8.6 ps hold | `runs/lane_route.rst` run 1, `7e4029f` |
+| lane DRC and LVS | no class beyond a stock block's | pass, pass | `runs/lane_route.rst` run 1 |
+| lane utilization | 54% | 54.0% routed | `runs/lane_route.rst` run 1 |
 | channels between lanes | at most 12 um | 11.88 um central, 11.99 um between columns | `runs/silverfish_place.rst` |
 | top outline | 2:1 | 671.814 x 335.880 um | `runs/silverfish_place.rst` |
-| SLVT share per level | at most 28% | lane 0%, top 3.1%, placed | placement runs |
-| mutants caught | at least 85% | 96.7% (29 of 30) | `runs/mutants.rst` |
-| setup and hold, both modes, SS and FF, routed | 0 ps | not run yet | |
-| static IR drop | 2.5% per rail, shared between levels | not run yet | |
-| macro power (256x64 and 256x128: 2.5 mW, smaller: 1.5 mW) | | not run yet | |
+| SLVT share per level | at most 28% | lane 0%, top 3.1%, placed | `scripts/check_floorplan.py` |
+| line and branch coverage | at least 90% | 98.3% and 95.6% | lane sign-off run 1 |
+| mutants caught, top's draw | at least 85% | 96.7% (29 of 30) | `runs/mutants.rst`, `f88ee79` |
+| mutants caught, lane's draw | at least 85% | 83.3% (25 of 30), tests added since | `runs/mutants.rst`, `7e4029f` |
+| top setup and hold, routed | 0 ps | not routed yet | `runs/silverfish_route.rst` |
+| static IR drop | 2.5% per rail, shared between levels | not measured, the power run timed out | `runs/lane_route.rst` |
+| macro power (256x64 and 256x128: 2.5 mW, smaller: 1.5 mW) | | not measured, as above | |
 
-The slack figures rest on estimated wires, ideal clocks and typical-only SRAM views, and the
-top's on the lane's abstract, so they are estimates.
+Placed slack rests on estimated wires and ideal clocks, the top's on the lane's abstract, and
+every figure on paths through the SRAMs on their typical-only views, so these are estimates.
 
 What is open:
 
-- Clock trees, routing, GDS and `signoff run` of both levels, in both modes.
-- Flat timing across the lane boundary, the scan shift simulation, the four-state reset
-  simulation and the project's other scripts for targets that `signoff` does not measure.
+- The top: its clock tree is balanced at SS only and leaves -34.8 ps of hold with 1,734 hold
+  buffers; its first global route did not converge in the central channel
+  (`runs/silverfish_route.rst`). No top GDS or top `signoff run` yet.
+- The lane: the misses of its first sign-off run (`signoff/pending`). Power and IR need the
+  workload on eight lanes of gates, which did not finish within the check's 40 minutes.
+- Flat timing across the lane boundary has not run on routed data yet.
+- Register bits that are always 0 (low bits of the rotation products and front-end phasors)
+  stand in the RTL and fail the RTL-to-netlist comparison. The RTL is not frozen.
 - The lane has 45,173 cells against the estimate of 26,000, and `PROCESSORS` stays at 4,
   because P = 3 misses the throughput target (`runs/synthesis.rst`).
-- One mutant survives: an inverted clock at one readout FIFO slot's clock gate, which moves
-  that slot's write by half a cycle and which no zero-delay simulation can see
-  (`runs/mutants.rst`).
+- Surviving mutants that no port shows are explained in `runs/mutants.rst`.
+
+The project's own checks: `scripts/check_floorplan.py` (floorplan, scan and SLVT targets),
+`scripts/four_state/run.py` (no control output unknown after reset, both levels pass),
+`scripts/scan_shift/scan_shift.py` (every chain of both levels shifts, `runs/scan_shift.rst`),
+each with a self-test that breaks its input and sees it fail.
 
 ## Layout of the repository
 
@@ -76,10 +88,12 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It runs the model's self-test, checks that the committed bench data are what the generator
-writes, runs `signoff run signoff/silverfish.toml --only lock,design,bench` and the mutant
-analysis, takes the lane through global placement, holds the placed lane to the floorplan and
-scan targets (`scripts/check_floorplan.py`, with a self-test on broken copies of the
-database), and runs `signoff run --early` on both levels.
+writes, runs `signoff run signoff/silverfish.toml --only lock,design,bench,coverage,mutants`,
+takes the lane through detailed placement beside it, holds the placed lane to the floorplan,
+scan and SLVT targets (`scripts/check_floorplan.py`, with its self-test on broken copies of
+the database), writes the lane's abstract views, synthesizes the top and runs
+`signoff run --early` on both levels. A run from a fresh clone of commit `38b4c33` passed all
+10 steps in 38 minutes on a machine busy with other runs, against an aim of 20 minutes.
 
 Other targets:
 
@@ -88,7 +102,10 @@ Other targets:
 | `make bench` | sign-off lock, design and bench checks |
 | `make model-p3` (p5, p6) | the workload at another array size against the model |
 | `make lane-place`, `make top-place` | a level through placement |
-| `make signoff` | both levels to GDS and the whole sign-off run (hours) |
+| `make lane-finish`, `make lane-abstract` | the lane to GDS, and its LEF and Liberty views |
+| `make top-cts`, `make top-finish` | the top through its clock tree, and to GDS |
+| `make four-state`, `make scan-shift` | the project's reset and scan shift simulations, with `-selftest` variants |
+| `make signoff` | both levels to GDS and the whole sign-off run (hours; not yet completed) |
 
 `build/` holds every result and may be a link to a cache folder; `make` rebuilds everything
 from the committed files.
