@@ -26,6 +26,9 @@ loaded, one SPEF)::
     clk period_min = 933.45 fmax = 1071.30
     239.99 setup skew
 
+``lane_route.png`` is the picture that the flow's final report wrote of this run (cells,
+routing, pins and power straps).
+
 The skew is between the macro clock gates, which sit near the root (97 ps), and the latest
 registers (307 ps).
 
