@@ -93,3 +93,47 @@ Diagnosis and fixes
   state before the clocked reset arrives. The silicon runs those two cycles the same way, and
   the reset then clears the state. The assertions need a qualifier that disables them until
   the reset has been applied once. This is open.
+
+Run 2
+-----
+
+At commit d0b5f62, from the clock tree on, with the fixes above. Detailed routing again ended
+with 0 violations. The flow's final report::
+
+    wns max -4.81
+    tns max -20.35
+
+``signoff run signoff/lane.toml --only slack,electrical,structure,clocks,corners,routing,drc,lvs,equiv,placement,grid,parasitics -j 6``
+(not a whole run; mutants, gatesim, coverage, power and IR were left out, see below)::
+
+    PASS  placement, equiv, parasitics, corners, lvs, grid, clocks, routing
+    PASS  structure    (its pending row now has nothing under it and is removed)
+    FAIL  electrical   slew/func/SS: 4 pins over; worst u_image_store/_1906_/B 0.3585 ns (at most 0.32)
+                       slew/func/FF: 21 pins over; worst u_front_end/_23158_/B 0.3324 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.004814 ns, u_power/s3_pixel[1] to u_power/pw_saturated, 2 endpoints
+                       hold/func/FF: -0.007152 ns, rst_n to vin_valid_port_q, 5 endpoints
+
+    PASS  drc          3 of 3 items passed, 752 s
+    SIGNOFF FAIL lane (not signed off): 9 passed; failed: structure; open: slack, electrical
+
+The run took 13 minutes.
+
+=====================  ===================  ===================
+item                   run 1                run 2
+=====================  ===================  ===================
+macro clock gate slew  0.387 ns             within the limit
+scan output buffers    missing              present
+other slew misses      11 pins at SS        4 at SS, 21 at FF
+setup, SS              -1.6 ps              -4.8 ps
+hold, FF               -8.6 ps              -7.2 ps
+=====================  ===================  ===================
+
+The clock gates and scan outputs are fixed. The raised repair margins did not hold through
+routing. The hold miss is on the reset input: sign-off takes the input's reference register
+(``at_mean_arrival``) from one corner at a time and chose a register clocked at 163 ps at FF,
+while the flow's session with both corners loaded chose another, so the flow saw no miss and
+removed the hold buffers of run 1. The remaining misses are a few picoseconds, and the plan is
+to close them by an ECO on the routed lane (hold buffers and sizing), as a scripted stage.
+Gatesim, power and IR were not run on this database. The gate-level workload of eight lanes
+needs more than the check's 40 minutes, and a longer time-out (``patience``) has not been set
+yet.
