@@ -93,11 +93,11 @@ run.
      - ``silverfish_route.rst``
    * - top 6
      - 518ece9
-     - clock tree
+     - global route
      - +6.1
      - not read
      - -34.8
-     - not run
+     - 0
      - not run
      - 225,650 die
      - ``silverfish_route.rst``

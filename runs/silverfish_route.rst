@@ -111,4 +111,16 @@ Three changes followed, each judged after the tree stage:
   Setup met after repair (+6.1 ps). The tree is still balanced at SS only, and 1,734 hold
   buffers remain.
 
-TOPROUTE2
+Global routing of run 5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With 1,734 hold buffers in place of 2,680, global routing converged: after 30 extra
+iterations (194, 80, 42, 44 and 24 overflowing edges after 5 to 25), the router dropped the
+non-default rule of ``clknet_0_clk_gated_11`` and ended its second round clean, in 55 minutes::
+
+    [INFO GRT-0096] Final congestion report:
+    Total         11214215        680695            6.07%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 436499 um
+
+Detailed routing, fill and GDS had not finished when this record was written, so the top has
+no routed database, GDS or sign-off run yet.

@@ -11,10 +11,11 @@ a later timing ECO on the frozen netlist is to take it to 897 ps (1.115 GHz).
 ![placed top level, eight lanes in two rows](runs/silverfish_place.png)
 
 **Status: not signed off.** Both levels are placed at 930 ps on their generated floorplans.
-The lane has been routed to GDS once and has had one whole `signoff run` (SIGNOFF FAIL, 19
-checks passed, misses listed in `signoff/pending`); a second lane round with the fixes from
-that run is in progress. The top has a clock tree but no routed database yet. The figures
-below name their run and commit.
+The lane has been routed to GDS twice. The first routing had one whole `signoff run` (SIGNOFF
+FAIL, 19 checks passed), and the second, with the fixes from that run, was routed and partly
+checked (`runs/lane_route.rst`). Every miss stands in `signoff/pending`. The top has a clock
+tree and a global route without overflow, but no detailed route, GDS or sign-off run yet. The
+figures below name their run and commit.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -24,8 +25,8 @@ below name their run and commit.
 | top cells (estimate 12,000) | | 7,928 at synthesis | `runs/synthesis.rst`, `ae6318a` |
 | lane setup slack at SS, placed, 930 ps | no worse than -46 ps | +33.8 ps | `runs/lane_place.rst`, `26ca792` |
 | top setup slack at SS, placed, 930 ps | no worse than -46 ps | +55.0 ps | `runs/silverfish_place.rst`, `ae6318a` |
-| lane setup and hold, routed, SS and FF, both modes | 0 ps | -1.6 ps setup, -8.6 ps hold | `runs/lane_route.rst` run 1, `7e4029f` |
-| lane DRC and LVS | no class beyond a stock block's | pass, pass | `runs/lane_route.rst` run 1 |
+| lane setup and hold, routed, SS and FF, both modes | 0 ps | -4.8 ps setup, -7.2 ps hold | `runs/lane_route.rst` run 2, `d0b5f62` |
+| lane DRC and LVS | no class beyond a stock block's | pass, pass | `runs/lane_route.rst` runs 1 and 2 |
 | lane utilization | 54% | 54.0% routed | `runs/lane_route.rst` run 1 |
 | channels between lanes | at most 12 um | 11.88 um central, 11.99 um between columns | `runs/silverfish_place.rst` |
 | top outline | 2:1 | 671.814 x 335.880 um | `runs/silverfish_place.rst` |
@@ -43,8 +44,8 @@ every figure on paths through the SRAMs on their typical-only views, so these ar
 What is open:
 
 - The top: its clock tree is balanced at SS only and leaves -34.8 ps of hold with 1,734 hold
-  buffers; its first global route did not converge in the central channel
-  (`runs/silverfish_route.rst`). No top GDS or top `signoff run` yet.
+  buffers; global routing needed 55 minutes to clear the central channel
+  (`runs/silverfish_route.rst`). No top detailed route, GDS or `signoff run` yet.
 - The lane: the misses of its first sign-off run (`signoff/pending`). Power and IR need the
   workload on eight lanes of gates, which did not finish within the check's 40 minutes.
 - Flat timing across the lane boundary has not run on routed data yet.
