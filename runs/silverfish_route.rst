@@ -122,5 +122,16 @@ non-default rule of ``clknet_0_clk_gated_11`` and ended its second round clean, 
     Total         11214215        680695            6.07%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 436499 um
 
-Detailed routing, fill and GDS had not finished when this record was written, so the top has
-no routed database, GDS or sign-off run yet.
+Timing on the global routes is far worse than after the tree. The repair that follows global
+routing started from 335 failing setup endpoints::
+
+    [INFO RSZ-0094] Found 335 endpoints with setup violations.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -435.134 |   -34153.0 |   -36527.9 |    335 | u_registers.ack_rdata\[8\]$_DFFE_PP_/D
+
+and after 880 moves still showed -467.8 ps, then on the beat bus into ``u_lane7``
+(``u_lane7/vin_data[51]``), the path that review item R8 names. The routes in the central
+channel detour around its congestion, so the estimate after placement does not hold there.
+The repair, detailed routing, fill and GDS had not finished when this record was written, so
+the top has no routed database, GDS or sign-off run yet. The next round has to free the
+channel first: fewer hold buffers (a tree balanced at both corners), and pipeline registers of
+the beat and configuration buses spread along the channel rather than packed at its west end.
