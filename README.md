@@ -44,8 +44,9 @@ every figure on paths through the SRAMs on their typical-only views, so these ar
 What is open:
 
 - The top: its clock tree is balanced at SS only and leaves -34.8 ps of hold with 1,734 hold
-  buffers; global routing needed 55 minutes to clear the central channel
-  (`runs/silverfish_route.rst`). No top detailed route, GDS or `signoff run` yet.
+  buffers; global routing needed 55 minutes to clear the central channel, and on its routes
+  setup missed by up to 468 ps on the beat bus to `u_lane7` (`runs/silverfish_route.rst`).
+  No top detailed route, GDS or `signoff run` yet.
 - The lane: the misses of its first sign-off run (`signoff/pending`). Power and IR need the
   workload on eight lanes of gates, which did not finish within the check's 40 minutes.
 - Flat timing across the lane boundary has not run on routed data yet.
