@@ -13,6 +13,7 @@ include flow/lane.mk
 include flow/silverfish.mk
 include scripts/scan_shift.mk
 include scripts/four_state.mk
+include scripts/flat_timing.mk
 
 # MODEL AND BENCH DATA
 model-test:

@@ -1,0 +1,16 @@
+# FLAT TIMING
+# Both levels' netlists and parasitics in one sta session for each corner and mode. Before the
+# top is finished, FLAT_TIMING_STAGE=3_place gives a dry run on its placed netlist, which never
+# counts as a pass. The self-test takes the lane SPEF away, empties it, halves the period and
+# breaks two reports, and must see the check fail each time.
+FLAT_TIMING_STAGE ?= 6_final
+FLAT_TIMING_PERIOD ?=
+FLAT_TIMING = $(PYTHON) scripts/flat_timing/flat_timing.py --top-stage $(FLAT_TIMING_STAGE) \
+	$(if $(FLAT_TIMING_PERIOD),--period $(FLAT_TIMING_PERIOD))
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	$(FLAT_TIMING)
+
+flat-timing-selftest:
+	$(FLAT_TIMING) --selftest

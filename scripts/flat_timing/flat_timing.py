@@ -1,0 +1,533 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import pathlib
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import threading
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PLATFORM = FLOW_HOME / "platforms/asap7"
+LANE_RESULTS = ROOT / "build/lane/results/asap7/lane/base"
+TOP_RESULTS = ROOT / "build/silverfish/results/asap7/silverfish/base"
+MACRO_LIBERTY = ROOT / "build/lane/macros"
+BUILD = ROOT / "build/flat_timing"
+
+FINAL_STAGE = "6_final"
+CORNER_LISTS = {"slow": "WC_NLDM_LIB_FILES", "fast": "BC_NLDM_LIB_FILES"}
+MODES = ("func", "shift")
+VT_LIST = "LVT RVT SLVT"      # ASAP7_USE_VT of both levels
+THREADS = 4                   # for all sessions together
+KIT_VIEWS = 15                # five cell groups in three threshold voltages
+SELFTEST_PERIOD_PS = 465.0    # half the base period
+TOLERANCE_PS = 0.01
+
+# Register groups that cross the lane edge, as the session script names its reports.
+CROSSINGS = ("top_to_lane", "lane_to_top")
+REVIEW_PATHS = ("steer_to_u_lane3", "u_lane3_to_credit", "steer_to_u_lane7", "u_lane7_to_credit")
+
+PASS = 0
+FAIL = 1
+CANNOT_RUN = 2
+DRY_RUN = 3
+
+
+class CannotRun(Exception):
+    pass
+
+
+# INPUTS
+def kit_liberty(corner):
+    makefile = (f"include {PLATFORM}/config.mk\n"
+                f"print:\n\t@echo $({CORNER_LISTS[corner]})\n")
+    environment = {"PATH": os.environ["PATH"], "HOME": os.environ.get("HOME", "/")}
+    result = subprocess.run(["make", "--no-print-directory", "-f", "-", f"PLATFORM_DIR={PLATFORM}",
+                             f"ASAP7_USE_VT={VT_LIST}", "print"],
+                            input=makefile, capture_output=True, text=True, env=environment)
+    files = result.stdout.split()
+    if result.returncode or len(files) != KIT_VIEWS:
+        raise CannotRun(f"the kit's {CORNER_LISTS[corner]} list did not come out of {PLATFORM}/config.mk "
+                        f"({len(files)} files): {result.stderr.strip()}")
+    return [pathlib.Path(name) for name in files]
+
+
+def stage_number(stage):
+    match = re.match(r"(\d+)_", stage)
+    if not match:
+        raise CannotRun(f"{stage} is not a flow stage such as 3_place or 6_final")
+    return int(match.group(1))
+
+
+def run_tool(command, log, timeout, environment=None):
+    with open(log, "w") as output:
+        try:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT,
+                                    timeout=timeout, env=environment)
+        except subprocess.TimeoutExpired:
+            raise CannotRun(f"{command[0]} timed out after {timeout} s, see {log}")
+    if result.returncode:
+        raise CannotRun(f"{command[0]} exited with {result.returncode}, see {log}")
+
+
+def top_from_database(args, work):
+    odb = TOP_RESULTS / f"{args.top_stage}.odb"
+    if not odb.is_file():
+        raise CannotRun(f"missing {odb}")
+
+    # The flow may rewrite the database while it runs, so a copy is read.
+    copy = work / odb.name
+    shutil.copyfile(odb, copy)
+    netlist = work / f"silverfish_{args.top_stage}.v"
+    spef = work / f"silverfish_{args.top_stage}_estimate.spef" if args.top_estimate else None
+    environment = dict(os.environ, FLAT_ODB=str(copy), FLAT_NETLIST=str(netlist),
+                       FLAT_ESTIMATE=str(spef or ""), FLAT_RC=str(PLATFORM / "setRC.tcl"),
+                       FLAT_LIBERTY=" ".join(str(name) for name in kit_liberty("slow")))
+    run_tool(["openroad", "-exit", "-no_splash", "-threads", "1", str(HERE / "top_netlist.tcl")],
+             work / "top_netlist.log", args.timeout, environment)
+    return netlist, spef
+
+
+def resolve_inputs(args, work):
+    inputs = {
+        "lane netlist": args.lane_netlist or LANE_RESULTS / "6_final.v",
+        "lane parasitics": args.lane_spef or LANE_RESULTS / "6_final.spef",
+    }
+    macros = sorted(MACRO_LIBERTY.glob("*.lib"))
+    if len(macros) != 4:
+        raise CannotRun(f"{MACRO_LIBERTY} holds {len(macros)} macro views, 4 expected")
+
+    final = args.top_stage == FINAL_STAGE
+    if final:
+        inputs["top netlist"] = args.top_netlist or TOP_RESULTS / f"{FINAL_STAGE}.v"
+        inputs["top parasitics"] = args.top_spef or TOP_RESULTS / f"{FINAL_STAGE}.spef"
+    for name, path in inputs.items():
+        if not pathlib.Path(path).is_file():
+            raise CannotRun(f"missing {name}: {path}")
+
+    if not final:
+        stage_number(args.top_stage)
+        database = TOP_RESULTS / f"{args.top_stage}.odb"
+        inputs["top database"] = database
+        inputs["top netlist"], inputs["top parasitics"] = top_from_database(args, work)
+
+    liberty = {corner: kit_liberty(corner) + macros for corner in args.corners}
+    return inputs, liberty
+
+
+def input_lines(inputs, liberty):
+    lines = []
+    for name, path in inputs.items():
+        if not path:
+            lines.append(f"  {name}: none")
+            continue
+        stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(pathlib.Path(path).stat().st_mtime))
+        lines.append(f"  {name}: {path} ({stamp})")
+    for corner, files in liberty.items():
+        lines.append(f"  {corner} Liberty: {len(files)} files from {PLATFORM / 'lib/NLDM'} and {MACRO_LIBERTY}")
+    return lines
+
+
+def changed_inputs(inputs, started):
+    # The top's database is read from a copy, the rest where the flow writes them.
+    read_in_place = ("lane netlist", "lane parasitics", "top netlist", "top parasitics")
+    return [f"{name} {inputs[name]} changed during the run" for name in read_in_place
+            if inputs[name] and pathlib.Path(inputs[name]).stat().st_mtime > started]
+
+
+def dry_run_note(args, inputs):
+    if args.top_stage == FINAL_STAGE:
+        return ""
+    parasitics = ("top parasitics are placement estimates" if inputs["top parasitics"]
+                  else "no top parasitics")
+    note = f"DRY RUN: top {args.top_stage} netlist, {parasitics}"
+    if stage_number(args.top_stage) < 4:
+        note += ", top clock tree modeled"
+    return note
+
+
+# SESSIONS
+def run_session(args, inputs, liberty, corner, mode, threads, work):
+    reports = work / f"{corner}_{mode}"
+    shutil.rmtree(reports, ignore_errors=True)
+    reports.mkdir(parents=True)
+    unbuilt = args.top_stage != FINAL_STAGE and stage_number(args.top_stage) < 4
+    environment = dict(
+        os.environ,
+        FLAT_ROOT=str(ROOT),
+        FLAT_CORNER=corner,
+        FLAT_MODE=mode,
+        FLAT_REPORTS=str(reports),
+        FLAT_LIBERTY=" ".join(str(name) for name in liberty[corner]),
+        FLAT_LANE_NETLIST=str(inputs["lane netlist"]),
+        FLAT_LANE_SPEF=str(inputs["lane parasitics"]),
+        FLAT_TOP_NETLIST=str(inputs["top netlist"]),
+        FLAT_TOP_SPEF=str(inputs["top parasitics"] or ""),
+        FLAT_PERIOD="" if args.period is None else f"{args.period:g}",
+        FLAT_UNBUILT_TOP_CLOCK="1" if unbuilt else "0",
+    )
+    # sta reads its script line by line as it runs, so each session runs its own copy.
+    script = reports / "flat_timing.tcl"
+    shutil.copyfile(HERE / "flat_timing.tcl", script)
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(script)]
+    log = reports / "sta.log"
+    timed_out = threading.Event()
+    start = time.monotonic()
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT,
+                                   env=environment, start_new_session=True)
+
+        def stop():
+            timed_out.set()
+            os.killpg(process.pid, signal.SIGKILL)
+
+        timer = threading.Timer(args.timeout, stop)
+        timer.start()
+        _, status, usage = os.wait4(process.pid, 0)
+        timer.cancel()
+    process.returncode = os.waitstatus_to_exitcode(status)
+    return {
+        "corner": corner,
+        "mode": mode,
+        "reports": reports,
+        "log": log,
+        "exit": process.returncode,
+        "timed_out": timed_out.is_set(),
+        "seconds": time.monotonic() - start,
+        "memory_gb": usage.ru_maxrss / 1024 / 1024,
+    }
+
+
+# REPORTS
+STARTPOINT = re.compile(r"^Startpoint: (\S+)")
+ENDPOINT = re.compile(r"^Endpoint: (\S+)")
+SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
+TOTAL = re.compile(r"^(worst slack|tns) (max|min) (-?\d+\.\d+)\s*$")
+CLOCK = re.compile(r"^(clk|pclk)\s+(\d+\.\d+)\s+\d+\.\d+\s+\d+\.\d+\s*$")
+ANNOTATION = re.compile(r"^Found (\d+) (unannotated|partially unannotated) drivers\.$")
+ERROR = re.compile(r"^(Error|\[ERROR)")
+SETUP_WARNING = re.compile(r"^Warning: There (?:are|is) (\d+) (.+?)\.$")
+
+
+def parse_paths(path):
+    if not path.is_file():
+        raise CannotRun(f"missing report {path}")
+    paths = []
+    current = None
+    for line in path.read_text().splitlines():
+        match = STARTPOINT.match(line)
+        if match:
+            if current:
+                raise CannotRun(f"{path}: path from {current['start']} has no slack line")
+            current = {"start": match.group(1)}
+            continue
+        match = ENDPOINT.match(line)
+        if match and current:
+            current["end"] = match.group(1)
+            continue
+        match = SLACK.match(line)
+        if match:
+            if not current or "end" not in current:
+                raise CannotRun(f"{path}: slack line without its start and end")
+            current["slack"] = float(match.group(1))
+            paths.append(current)
+            current = None
+    if current:
+        raise CannotRun(f"{path}: path from {current['start']} has no slack line")
+    if not paths:
+        raise CannotRun(f"{path}: no path reported")
+    return min(paths, key=lambda item: item["slack"])
+
+
+def parse_totals(path):
+    if not path.is_file():
+        raise CannotRun(f"missing report {path}")
+    totals = {}
+    for line in path.read_text().splitlines():
+        match = TOTAL.match(line)
+        if match:
+            totals[(match.group(1), match.group(2))] = float(match.group(3))
+    if len(totals) != 4:
+        raise CannotRun(f"{path}: {len(totals)} of the 4 totals found")
+    return totals
+
+
+def parse_annotation(path):
+    if not path.is_file():
+        raise CannotRun(f"missing report {path}")
+    names = {}
+    counts = {}
+    kind = None
+    for line in path.read_text().splitlines():
+        match = ANNOTATION.match(line)
+        if match:
+            kind = match.group(2)
+            counts[kind] = int(match.group(1))
+            names[kind] = []
+        elif kind and re.match(r"^ \S", line):
+            # Drivers stand one space in, and the loads left out of a partial network two.
+            names[kind].append(line.strip())
+    if set(counts) != {"unannotated", "partially unannotated"}:
+        raise CannotRun(f"{path}: annotation counts not found")
+    for kind, count in counts.items():
+        if count != len(names[kind]):
+            raise CannotRun(f"{path}: {count} {kind} drivers counted, {len(names[kind])} listed")
+    return names
+
+
+def annotation_gaps(names, open_drivers, top_parasitics):
+    unannotated = [name for name in names["unannotated"] if name not in open_drivers]
+    if top_parasitics:
+        return unannotated + names["partially unannotated"]
+    # Without the top's SPEF only the lanes' own nets are judged.
+    return [name for name in unannotated if name.startswith("u_lane")]
+
+
+def parse_check_setup(path):
+    if not path.is_file():
+        raise CannotRun(f"missing report {path}")
+    findings = []
+    for line in path.read_text().splitlines():
+        if line.startswith("  ") or not line.strip():
+            continue
+        match = SETUP_WARNING.match(line)
+        if not match:
+            raise CannotRun(f"{path}: unread line {line!r}")
+        findings.append(f"{match.group(1)} {match.group(2)}")
+    return findings
+
+
+def judge_session(session, top_parasitics, period):
+    log = session["log"]
+    if session["timed_out"]:
+        raise CannotRun(f"sta timed out, see {log}")
+    text = log.read_text() if log.is_file() else ""
+    errors = [line for line in text.splitlines() if ERROR.match(line)]
+    if errors:
+        raise CannotRun(f"sta: {errors[0]} (see {log})")
+    if session["exit"]:
+        raise CannotRun(f"sta exited with {session['exit']}, see {log}")
+    if "flat timing: complete" not in text:
+        raise CannotRun(f"sta stopped before its last report, see {log}")
+
+    clocks = {match.group(1): float(match.group(2))
+              for match in map(CLOCK.match, text.splitlines()) if match}
+    if "clk" not in clocks:
+        raise CannotRun(f"{log}: the clock report has no clk")
+    if session["mode"] == "func" and period is not None and abs(clocks["clk"] - period) > TOLERANCE_PS:
+        raise CannotRun(f"{log}: clk has {clocks['clk']} ps, {period} ps asked for")
+
+    reports = session["reports"]
+    annotation = parse_annotation(reports / "annotation.rpt")
+    listing = reports / "open_drivers.rpt"
+    if not listing.is_file():
+        raise CannotRun(f"missing report {listing}")
+    open_drivers = set(listing.read_text().split())
+    gaps = annotation_gaps(annotation, open_drivers, top_parasitics)
+    if gaps:
+        raise CannotRun(f"{reports / 'annotation.rpt'}: {len(gaps)} drivers without parasitics, "
+                        f"such as {gaps[0]}")
+
+    totals = parse_totals(reports / "totals.rpt")
+    result = dict(session)
+    result["setup_findings"] = parse_check_setup(reports / "check_setup.rpt")
+    result["period"] = clocks["clk"]
+    result["unannotated"] = len(annotation["unannotated"]) - len(open_drivers)
+    result["open"] = len(open_drivers)
+    result["partial"] = len(annotation["partially unannotated"])
+    result["tns"] = totals[("tns", "max")]
+    for delay in ("max", "min"):
+        worst = parse_paths(reports / f"overall.{delay}.rpt")
+        if abs(worst["slack"] - totals[("worst slack", delay)]) > TOLERANCE_PS:
+            raise CannotRun(f"{reports}: worst {delay} path {worst['slack']} ps, "
+                            f"worst slack {totals[('worst slack', delay)]} ps")
+        result[f"overall.{delay}"] = worst
+        for name in CROSSINGS + REVIEW_PATHS:
+            result[f"{name}.{delay}"] = parse_paths(reports / f"{name}.{delay}.rpt")
+        result[f"crossing.{delay}"] = min((result[f"{name}.{delay}"] for name in CROSSINGS),
+                                          key=lambda item: item["slack"])
+    return result
+
+
+def path_text(path):
+    return f"{path['slack']:.2f} ps ({path['start']} -> {path['end']})"
+
+
+def summary_line(result, note):
+    line = (f"{result['corner']} {result['mode']} at {result['period']:g} ps: "
+            f"setup {result['overall.max']['slack']:.2f} ps, "
+            f"hold {result['overall.min']['slack']:.2f} ps, TNS {result['tns']:.2f} ps, "
+            f"crossing setup {path_text(result['crossing.max'])}, "
+            f"crossing hold {path_text(result['crossing.min'])}, "
+            f"{result['seconds'] / 60:.1f} min, {result['memory_gb']:.1f} GB")
+    notes = result["setup_findings"] + ([note] if note else [])
+    return ", ".join([line] + notes)
+
+
+def review_lines(result):
+    lines = []
+    for name in REVIEW_PATHS:
+        lines.append(f"  {result['corner']} {result['mode']} {name}: "
+                     f"setup {path_text(result[name + '.max'])}, hold {path_text(result[name + '.min'])}")
+    return lines
+
+
+# CHECK
+def check(args, label):
+    work = BUILD / label
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        inputs, liberty = resolve_inputs(args, work)
+    except CannotRun as error:
+        print(f"flat timing {label}: CANNOT RUN: {error}")
+        return CANNOT_RUN, []
+
+    note = dry_run_note(args, inputs)
+    header = [f"flat timing {label}, inputs:"] + input_lines(inputs, liberty)
+    print("\n".join(header), flush=True)
+    sessions = [(corner, mode) for corner in args.corners for mode in args.modes]
+    jobs = max(1, min(args.jobs, len(sessions), THREADS))
+    threads = THREADS // jobs
+    print(f"flat timing {label}: {len(sessions)} sessions, {jobs} at a time with {threads} threads each",
+          flush=True)
+    started = time.time()
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        runs = list(pool.map(lambda item: run_session(args, inputs, liberty, *item, threads, work),
+                             sessions))
+
+    results = []
+    problems = changed_inputs(inputs, started)
+    dry_run = bool(note)
+    for session in runs:
+        try:
+            results.append(judge_session(session, bool(inputs["top parasitics"]), args.period))
+        except CannotRun as error:
+            problems.append(f"{session['corner']} {session['mode']}: {error}")
+
+    lines = [summary_line(result, note) for result in results]
+    lines += [line for result in results for line in review_lines(result)]
+    for result in results:
+        lines.append(f"  {result['corner']} {result['mode']}: {result['unannotated']} drivers without "
+                     f"parasitics, {result['partial']} with part of their net, {result['open']} that "
+                     f"reach no load")
+    if any(result["mode"] == "shift" and result["setup_findings"] for result in results):
+        lines.append("  shift: OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, "
+                     "so registers behind the gates and the scan inputs that they feed are not timed here")
+    lines += problems
+
+    negative = [result for result in results
+                if min(result["overall.max"]["slack"], result["overall.min"]["slack"]) < 0]
+    if problems:
+        verdict, code = "CANNOT RUN", CANNOT_RUN
+    elif negative:
+        verdict, code = "FAIL, negative slack", FAIL
+    elif dry_run:
+        verdict, code = "no negative slack, not a pass", DRY_RUN
+    else:
+        verdict, code = "PASS", PASS
+    if dry_run:
+        verdict = f"DRY RUN, {verdict}"
+    lines.append(f"flat timing {label}: {verdict}")
+    (work / "summary.txt").write_text("\n".join(header + lines) + "\n")
+    print("\n".join(lines))
+    return code, results
+
+
+# SELF-TEST
+def selftest(args):
+    passed = True
+    base = argparse.Namespace(**vars(args))
+    base.corners = ["slow"]
+    base.modes = ["func"]
+
+    # A lane SPEF that is not there must stop the check before any timing.
+    missing = BUILD / "selftest" / "missing_lane.spef"
+    missing.parent.mkdir(parents=True, exist_ok=True)
+    missing.unlink(missing_ok=True)
+    code, _ = check(argparse.Namespace(**dict(vars(base), lane_spef=missing)), "selftest_missing_spef")
+    seen = code == CANNOT_RUN
+    print(f"self-test missing lane SPEF: check {'failed' if seen else 'did not fail'} (exit {code})")
+    passed &= seen
+
+    # An empty lane SPEF must stop sta.
+    empty = BUILD / "selftest" / "empty_lane.spef"
+    empty.parent.mkdir(parents=True, exist_ok=True)
+    empty.write_text("")
+    code, _ = check(argparse.Namespace(**dict(vars(base), lane_spef=empty)), "selftest_empty_spef")
+    seen = code == CANNOT_RUN
+    print(f"self-test empty lane SPEF: check {'failed' if seen else 'did not fail'} (exit {code})")
+    passed &= seen
+
+    # Half the period must leave negative setup slack.
+    code, results = check(argparse.Namespace(**dict(vars(base), period=SELFTEST_PERIOD_PS)),
+                          "selftest_half_period")
+    seen = code == FAIL and results and results[0]["overall.max"]["slack"] < 0
+    print(f"self-test period {SELFTEST_PERIOD_PS:g} ps: check {'failed' if seen else 'did not fail'} (exit {code})")
+    passed &= bool(seen)
+
+    # Reports of that run, with the slack line cut from one and no path in another, must not parse.
+    if results:
+        reports = results[0]["reports"]
+        cut = reports / "steer_to_u_lane7.max.rpt"
+        cut.write_text("".join(line for line in cut.read_text().splitlines(keepends=True)
+                               if not SLACK.match(line)))
+        (reports / "u_lane3_to_credit.min.rpt").write_text("No paths found.\n")
+        for name in ("steer_to_u_lane7.max.rpt", "u_lane3_to_credit.min.rpt"):
+            try:
+                parse_paths(reports / name)
+                seen = False
+            except CannotRun as error:
+                seen = True
+                print(f"  {error}")
+            print(f"self-test broken report {name}: check {'failed' if seen else 'did not fail'}")
+            passed &= seen
+    else:
+        print("self-test broken reports: no reports to break")
+        passed = False
+
+    print(f"flat timing self-test: {'PASS' if passed else 'FAIL'}")
+    return PASS if passed else FAIL
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-stage", default=FINAL_STAGE,
+                        help="flow stage of the top, 6_final or a dry run on an earlier database")
+    parser.add_argument("--top-estimate", action="store_true",
+                        help="dry run with the top's placement parasitics estimated from its database")
+    parser.add_argument("--corners", nargs="+", choices=sorted(CORNER_LISTS), default=["slow", "fast"])
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
+    parser.add_argument("--period", type=float, help="core period in ps for the func mode")
+    parser.add_argument("--lane-netlist", type=pathlib.Path)
+    parser.add_argument("--lane-spef", type=pathlib.Path)
+    parser.add_argument("--top-netlist", type=pathlib.Path)
+    parser.add_argument("--top-spef", type=pathlib.Path)
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at a time, sharing 4 threads")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
+    parser.add_argument("--selftest", action="store_true")
+    args = parser.parse_args()
+
+    if args.top_stage == FINAL_STAGE and args.top_estimate:
+        parser.error("--top-estimate serves a dry run on an earlier stage")
+    if args.top_stage != FINAL_STAGE and (args.top_netlist or args.top_spef):
+        parser.error(f"an earlier stage's netlist comes from its database, so --top-netlist and "
+                     f"--top-spef go with {FINAL_STAGE} only")
+    if args.selftest:
+        sys.exit(selftest(args))
+    label = args.top_stage
+    if args.top_estimate:
+        label += "_estimate"
+    if args.period is not None:
+        label += f"_{args.period:g}ps"
+    code, _ = check(args, label)
+    sys.exit(code)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,221 @@
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set reports $::env(FLAT_REPORTS)
+set unbuilt_top_clock $::env(FLAT_UNBUILT_TOP_CLOCK)
+set started [clock seconds]
+puts "flat timing: $corner corner, $mode mode"
+
+proc stamp {step} {
+  puts [format "flat timing: %s after %d s" $step [expr {[clock seconds] - $::started}]]
+}
+
+# LIBRARIES
+# The kit's SIMPLE views carry timing groups on output pins, which the platform silences too.
+suppress_msg 1212
+foreach liberty $::env(FLAT_LIBERTY) {
+  read_liberty $liberty
+}
+stamp "libraries read"
+
+# NETLISTS
+# The lane comes in as its netlist, so that lane resolves to a module and not to a Liberty cell.
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design silverfish
+
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == lane" *] {get_full_name $cell}]]
+if {[llength $lanes] != 8} {
+  error "flat timing: [llength $lanes] instances of lane at the top, 8 expected"
+}
+foreach lane $lanes {
+  if {![get_property [get_cells $lane] is_hierarchical]} {
+    error "flat timing: $lane is a leaf cell, the lane netlist was not linked"
+  }
+}
+stamp "linked"
+
+# PARASITICS
+# The top's SPEF goes first. Reading it replaces the network of every top net, and each lane's
+# SPEF read after it then joins its port nets to the top nets they continue.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+foreach lane $lanes {
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
+
+# OPEN DRIVERS
+# A driver that reaches no load has no net in any SPEF, yet counts as unannotated. Such drivers
+# (clock tree dummy loads, unused inputs, stranded buffers) are listed for the check to pass over.
+proc reaches_nothing {pin} {
+  set others 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    if {[$connected next] ne $pin} {
+      incr others
+    }
+  }
+  $connected finish
+  return [expr {$others == 0}]
+}
+
+set listing [open $reports/annotation.rpt]
+set lines [split [read $listing] "\n"]
+close $listing
+set open_drivers [open $reports/open_drivers.rpt w]
+foreach line $lines {
+  if {[string match "Found * partially unannotated drivers." $line]} {
+    break
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL" && [reaches_nothing $pin]} {
+    puts $open_drivers $name
+  }
+}
+close $open_drivers
+stamp "parasitics read"
+
+# UNBUILT TOP CLOCK
+# Before its clock tree the top drives every clock sink from the pin on one net, whose slew is
+# nanoseconds. A dry run then gives each load of the top's clock nets a leaf slew and no wire
+# delay, and later moves the top's own sinks to the latency target of the clock plan.
+set clock_leaf_slew 20.0
+set top_clock_loads {}
+set lane_clock_loads {}
+if {$unbuilt_top_clock} {
+  foreach port {clk pclk} {
+    dict set top_clock_loads $port {}
+    dict set lane_clock_loads $port {}
+    foreach pin [get_pins -of_objects [get_nets $port]] {
+      if {[get_property $pin direction] ne "input"} {
+        error "flat timing: [get_full_name $pin] drives the top's $port net, which is not a bare pin net"
+      }
+      if {![get_property $pin is_hierarchical]} {
+        dict lappend top_clock_loads $port $pin
+        continue
+      }
+      foreach inner [get_pins -of_objects [get_nets [get_full_name $pin]]] {
+        if {![get_property $inner is_hierarchical]} {
+          dict lappend lane_clock_loads $port $inner
+        }
+      }
+    }
+    set loads [concat [dict get $top_clock_loads $port] [dict get $lane_clock_loads $port]]
+    if {![llength $loads]} {
+      error "flat timing: no load on the top's $port net"
+    }
+    set_assigned_transition $clock_leaf_slew $loads
+    foreach pin $loads {
+      set_assigned_delay -net -from [get_ports $port] -to $pin 0
+    }
+  }
+}
+
+# CONSTRAINTS
+# The SDC fixes the core period. To time another, a write trace replaces the value as the SDC
+# sets it, so that the port budgets follow the period as they do in the ECO revision. Scan
+# shift keeps its own clock.
+proc replace_period {name element operation} {
+  if {$::top_mode eq "func"} {
+    set ::clk_period $::env(FLAT_PERIOD)
+  }
+}
+if {$::env(FLAT_PERIOD) ne ""} {
+  trace add variable ::clk_period write replace_period
+}
+
+set ::clock_tree_built 1
+source $::env(FLAT_ROOT)/constraints/silverfish_$mode.sdc
+source $::env(FLAT_ROOT)/constraints/silverfish.sdc
+report_clock_properties
+foreach name [array names ::clock_arrival::chosen] {
+  puts "flat timing: ports of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
+stamp "constraints read"
+
+# LATENCY TARGET
+# In a dry run the top's sinks are clocked with the latest lane register, as if every lane tap
+# were reached at once.
+if {$unbuilt_top_clock} {
+  sta::worst_slack_cmd max
+  set lane_latest 0.0
+  set lane_tap 0.0
+  foreach pin [dict get $lane_clock_loads clk] {
+    set lane_tap [expr {max($lane_tap, [get_property $pin arrival_max_rise])}]
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {[string match u_lane* [get_full_name $pin]]} {
+      set lane_latest [expr {max($lane_latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set target [expr {$lane_latest - $lane_tap}]
+  foreach pin [dict get $top_clock_loads clk] {
+    set_assigned_delay -net -from [get_ports clk] -to $pin $target
+  }
+  puts [format "flat timing: unbuilt top clock, leaf slew %.1f ps, top sinks at %.1f ps after the lane pins" \
+    $clock_leaf_slew $target]
+}
+
+# REGISTER GROUPS
+# Synthesis names the steering register after the beat bus that it drives.
+set top_registers {}
+set lane_registers {}
+set steer_registers {}
+set credit_registers {}
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if {[regexp {^(u_lane[0-9]+)/} $name -> lane]} {
+    dict lappend lane_registers $lane $cell
+    continue
+  }
+  lappend top_registers $cell
+  if {[regexp {^u_ingest\.(steer_|beat_|intg)} $name]} {
+    lappend steer_registers $cell
+  }
+  if {[string match u_credit.* $name]} {
+    lappend credit_registers $cell
+  }
+}
+set all_lane_registers [concat {*}[dict values $lane_registers]]
+puts [format "flat timing: %d top registers, %d steering, %d credit, %d in the lanes" \
+  [llength $top_registers] [llength $steer_registers] [llength $credit_registers] \
+  [llength $all_lane_registers]]
+foreach group {top_registers steer_registers credit_registers all_lane_registers} {
+  if {![llength [set $group]]} {
+    error "flat timing: no register in $group"
+  }
+}
+
+# OVERALL
+report_checks -path_delay max -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} > $reports/overall.max.rpt
+report_checks -path_delay min -group_path_count 1 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} > $reports/overall.min.rpt
+report_worst_slack -max > $reports/totals.rpt
+report_worst_slack -min >> $reports/totals.rpt
+report_tns -max >> $reports/totals.rpt
+report_tns -min >> $reports/totals.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock > $reports/check_setup.rpt
+stamp "overall reported"
+
+# CROSSINGS
+proc report_crossing {name from to} {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded \
+      -fields {slew cap fanout input_pin} > $::reports/$name.$delay.rpt
+  }
+  stamp "$name reported"
+}
+
+report_crossing top_to_lane $top_registers $all_lane_registers
+report_crossing lane_to_top $all_lane_registers $top_registers
+foreach lane {u_lane3 u_lane7} {
+  report_crossing steer_to_$lane $steer_registers [dict get $lane_registers $lane]
+  report_crossing ${lane}_to_credit [dict get $lane_registers $lane] $credit_registers
+}
+
+puts "flat timing: complete"
