@@ -164,16 +164,17 @@ LANE_ECO897_RESULTS = $(LANE_BUILD)/results/asap7/lane/eco897
 # A round that finds the targets met edits nothing and ends the rounds.
 LANE_ECO_ROUNDS ?= 3
 
-# $(1) variant, $(2) start folder, $(3) constraints for the rounds
+# $(1) variant, $(2) start folder, $(3) constraints for the rounds, $(4) rounds, $(5) further
+# settings of the round script
 define lane_eco_rounds
 	rm -rf $(LANE_BUILD)/results/asap7/lane/$(1) $(LANE_BUILD)/reports/asap7/lane/$(1)
 	mkdir -p $(LANE_BUILD)/results/asap7/lane/$(1)
 	cp $(2)/6_final.odb $(2)/6_final.spef $(LANE_BUILD)/results/asap7/lane/$(1)/
 	cp $(3) $(LANE_BUILD)/results/asap7/lane/$(1)/6_final.sdc
 	last=6_final; \
-	for round in $$(seq 1 $(LANE_ECO_ROUNDS)); do \
-		$(LANE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-			RUN_LOG_NAME_STEM=eco_$$round ECO_ROUND=$$round || exit 1; \
+	for round in $$(seq 1 $(4)); do \
+		$(LANE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl ECO_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+			RUN_LOG_NAME_STEM=eco_$$round ECO_ROUND=$$round $(5) || exit 1; \
 		if [ -f $(LANE_BUILD)/results/asap7/lane/$(1)/eco_done ]; then break; fi; \
 		last=eco_round_$$round; \
 	done; \
@@ -194,10 +195,10 @@ endef
 
 .PHONY: lane-eco lane-eco-abstract lane-eco897
 $(LANE_STAMPS)/eco.sha: $(LANE_STAMPS)/finish.sha FORCE
-	@$(LANE_STAMP) $@ $(LANE_STAMPS)/finish.sha flow/common/eco.tcl --text "$(LANE_ECO_ROUNDS)"
+	@$(LANE_STAMP) $@ $(LANE_STAMPS)/finish.sha flow/common/eco.tcl flow/common/eco_round.tcl --text "$(LANE_ECO_ROUNDS)"
 
 $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.sha $(LANE_STAMPS)/finish.done
-	$(call lane_eco_rounds,eco,$(LANE_RESULTS),$(LANE_RESULTS)/6_final.sdc)
+	$(call lane_eco_rounds,eco,$(LANE_RESULTS),$(LANE_RESULTS)/6_final.sdc,$(LANE_ECO_ROUNDS))
 	touch $@
 
 lane-eco: $(LANE_STAMPS)/eco.done
@@ -213,12 +214,17 @@ $(LANE_STAMPS)/eco_abstract.done: $(LANE_STAMPS)/eco_abstract.sha $(LANE_STAMPS)
 lane-eco-abstract: $(LANE_STAMPS)/eco_abstract.done
 
 .PHONY: lane-eco897-abstract
+# The 897 ps rounds read the constraints again on each round's parasitics, and take the
+# non-critical loads of a net over 32 loads on a failing path off its driver.
+LANE_ECO897_ROUNDS ?= 5
+LANE_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/lane.sdc) ECO_ISOLATE_FANOUT=32
+
 $(LANE_STAMPS)/eco897.sha: $(LANE_STAMPS)/eco.sha FORCE
-	@$(LANE_STAMP) $@ $(LANE_STAMPS)/eco.sha flow/common/eco.tcl constraints/eco/lane.sdc \
-		--text "$(LANE_ECO_ROUNDS)"
+	@$(LANE_STAMP) $@ $(LANE_STAMPS)/eco.sha flow/common/eco.tcl flow/common/eco_round.tcl constraints/eco/lane.sdc \
+		--text "$(LANE_ECO897_ROUNDS) $(LANE_ECO897_SETTINGS)"
 
 $(LANE_STAMPS)/eco897.done: $(LANE_STAMPS)/eco897.sha $(LANE_STAMPS)/eco.done
-	$(call lane_eco_rounds,eco897,$(LANE_ECO_RESULTS),constraints/eco/lane.sdc)
+	$(call lane_eco_rounds,eco897,$(LANE_ECO_RESULTS),constraints/eco/lane.sdc,$(LANE_ECO897_ROUNDS),$(LANE_ECO897_SETTINGS))
 	touch $@
 
 lane-eco897: $(LANE_STAMPS)/eco897.done

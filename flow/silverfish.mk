@@ -139,12 +139,13 @@ top-clean:
 # TIMING ECO
 # The top is built on the base lane's views. Its ECO rounds read the views of an ECO lane, whose
 # interface is frozen, repair the routed top on extracted parasitics, and merge that lane's GDS.
-# flow/common/eco.tcl is the lane's round script, with the top's own targets. Paths from the
-# top's inputs keep 6 ps of hold: top 12's rounds read +3.6 ps on scan_in[33] into the readout
-# FIFO where sign-off read -1.0 ps. The 930 ps closure
-# starts from the finished top with the 930 ps ECO lane; the 897 ps stepping starts from that
-# closure with the 897 ps lane and reads its own constraints.
-TOP_ECO_ROUNDS ?= 3
+# flow/common/eco.tcl is the lane's round script, with the top's own targets, and it reads the
+# top's constraints again on each round's parasitics (ECO_SDC). The 930 ps closure starts from
+# the finished top with the 930 ps ECO lane, and its first round balances the clock on the
+# routed wires (flow/silverfish/clock_balance.tcl). The 897 ps stepping starts from that closure
+# with the 897 ps lane, reads its own constraints and leaves the clock tree as it is.
+TOP_ECO_ROUNDS ?= 4
+TOP_ECO897_ROUNDS ?= 4
 
 # $(1) variant, $(2) lane results folder with its views and GDS
 top_eco_orfs = $(TOP_ORFS) FLOW_VARIANT=$(1) \
@@ -152,19 +153,19 @@ top_eco_orfs = $(TOP_ORFS) FLOW_VARIANT=$(1) \
 	LANE_LIB_FAST=$(abspath $(2)/lane_fast.lib) \
 	ECO_TYP_LIBS=$(abspath $(2)/lane_typ.lib) \
 	ADDITIONAL_GDS=$(abspath $(2)/6_final.gds) \
-	ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=6.0 ECO_MACRO_HOLD_TARGET=20.0 ECO_SETUP_TARGET=2.0 \
-	ECO_REPAIR_DESIGN_ROUNDS=$(TOP_ECO_ROUNDS)
+	ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 ECO_MACRO_HOLD_TARGET=20.0 ECO_SETUP_TARGET=2.0
 
-# $(1) variant, $(2) start folder, $(3) constraints for the rounds, $(4) lane results folder
+# $(1) variant, $(2) start folder, $(3) constraints for the rounds, $(4) lane results folder,
+# $(5) rounds, $(6) further settings of the round script
 define top_eco_rounds
 	rm -rf $(TOP_BUILD)/results/asap7/silverfish/$(1) $(TOP_BUILD)/reports/asap7/silverfish/$(1)
 	mkdir -p $(TOP_BUILD)/results/asap7/silverfish/$(1)
 	cp $(2)/6_final.odb $(2)/6_final.spef $(TOP_BUILD)/results/asap7/silverfish/$(1)/
 	cp $(3) $(TOP_BUILD)/results/asap7/silverfish/$(1)/6_final.sdc
 	last=6_final; \
-	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-		$(call top_eco_orfs,$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-			RUN_LOG_NAME_STEM=eco_$$round ECO_ROUND=$$round || exit 1; \
+	for round in $$(seq 1 $(5)); do \
+		$(call top_eco_orfs,$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl ECO_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+			RUN_LOG_NAME_STEM=eco_$$round ECO_ROUND=$$round ECO_REPAIR_DESIGN_ROUNDS=$(5) $(6) || exit 1; \
 		if [ -f $(TOP_BUILD)/results/asap7/silverfish/$(1)/eco_done ]; then break; fi; \
 		last=eco_round_$$round; \
 	done; \
@@ -173,12 +174,16 @@ define top_eco_rounds
 	$(call top_eco_orfs,$(1),$(4)) do-6_report do-gds
 endef
 
+TOP_ECO_SETTINGS = ECO_SDC=$(abspath constraints/silverfish.sdc) \
+	ECO_ROUND1_TCL=$(abspath flow/silverfish/clock_balance.tcl)
+TOP_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/silverfish.sdc)
+
 TOP_ECO_LANE ?= build/lane/results/asap7/lane/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/silverfish/eco
-TOP_ECO_INPUTS = $(TOP_BUILD)/final.odb flow/common/eco.tcl $(TOP_CONFIG) \
+TOP_ECO_INPUTS = $(TOP_BUILD)/final.odb flow/silverfish.mk flow/common/eco.tcl flow/common/eco_round.tcl flow/silverfish/clock_balance.tcl $(TOP_CONFIG) \
 	$(addprefix $(TOP_ECO_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib 6_final.gds)
 TOP_ECO897_LANE ?= build/lane/results/asap7/lane/eco897
-TOP_ECO897_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl $(TOP_CONFIG) constraints/eco/silverfish.sdc \
+TOP_ECO897_INPUTS = $(TOP_BUILD)/eco.odb flow/silverfish.mk flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco/silverfish.sdc \
 	$(addprefix $(TOP_ECO897_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib 6_final.gds)
 
 .PHONY: top-eco top-eco897
@@ -188,7 +193,7 @@ top-eco: $(TOP_BUILD)/eco.odb
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
-	$(call top_eco_rounds,eco,$(TOP_RESULTS),$(TOP_RESULTS)/6_final.sdc,$(TOP_ECO_LANE))
+	$(call top_eco_rounds,eco,$(TOP_RESULTS),$(TOP_RESULTS)/6_final.sdc,$(TOP_ECO_LANE),$(TOP_ECO_ROUNDS),$(TOP_ECO_SETTINGS))
 	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 
 top-eco897: $(TOP_BUILD)/eco897.odb
@@ -196,5 +201,5 @@ top-eco897: $(TOP_BUILD)/eco897.odb
 $(TOP_BUILD)/eco897.hash: $(TOP_BUILD)/eco.odb
 
 $(TOP_BUILD)/eco897.odb: $(TOP_BUILD)/eco897.hash
-	$(call top_eco_rounds,eco897,$(TOP_ECO_RESULTS),constraints/eco/silverfish.sdc,$(TOP_ECO897_LANE))
+	$(call top_eco_rounds,eco897,$(TOP_ECO_RESULTS),constraints/eco/silverfish.sdc,$(TOP_ECO897_LANE),$(TOP_ECO897_ROUNDS),$(TOP_ECO897_SETTINGS))
 	cp $(TOP_BUILD)/results/asap7/silverfish/eco897/6_final.odb $@

@@ -108,6 +108,14 @@ proc timing_summary {summary tag} {
 
 # BEFORE
 read_parasitics $::env(RESULTS_DIR)/[expr {$round == 1 ? "6_final" : $start}].spef
+# ECO_SDC names the level's own constraints, which are read again on the extracted parasitics.
+# The written constraints keep the input reference register that the tree stage chose on its
+# estimates. On top 13 that register, in the readout FIFO, came out of routing later than the
+# registers' mean, and an input path read +4.7 ps of hold at FF here against -3.8 ps in sign-off.
+if {[env_or ECO_SDC ""] ne ""} {
+  source /opt/signoff/sdc.tcl
+  source $::env(ECO_SDC)
+}
 set misses [timing_summary $summary "before $round"]
 set done [expr {![dict size $misses]}]
 foreach corner $::corners {
@@ -118,6 +126,9 @@ foreach corner $::corners {
 set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts $summary "before $round: $slew_misses slew and capacitance violations"
 if {$slew_misses && $round <= [env_or ECO_REPAIR_DESIGN_ROUNDS 1]} {
+  set done 0
+}
+if {$round == 1 && [env_or ECO_ROUND1_TCL ""] ne ""} {
   set done 0
 }
 if {$done} {
@@ -146,20 +157,74 @@ set before [placement_snapshot]
 remove_fillers
 global_route -start_incremental
 
+# FIRST ROUND EDITS
+# ECO_ROUND1_TCL names a level's own edits for the first round (the top's clock balance). That
+# round then repairs nothing, since the nets that the edits change have lost their extracted
+# wires until the round's own extraction.
+set edits_only [expr {$round == 1 && [env_or ECO_ROUND1_TCL ""] ne ""}]
+if {$edits_only} {
+  source $::env(ECO_ROUND1_TCL)
+}
+
 # REPAIR
 # Setup goes first and only where it misses, since its Vt swaps speed up the short paths that
 # the hold repair pads.
 # The top repairs slew in every round (ECO_REPAIR_DESIGN_ROUNDS), since a round's own new nets
 # are judged on estimates and can come out of routing over the limit.
-if {$round <= [env_or ECO_REPAIR_DESIGN_ROUNDS 1]} {
+if {!$edits_only && $round <= [env_or ECO_REPAIR_DESIGN_ROUNDS 1]} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
+# LOAD ISOLATION
+# With ECO_ISOLATE_FANOUT set, a net on a failing setup path with more loads than that keeps only
+# its loads on failing paths, and the others move behind a new buffer at their centre. Repair
+# did not split such nets: at 897 ps the lane's worst paths ran through one BUFx10 with 102 loads
+# in the power unit.
+set isolate_fanout [env_or ECO_ISOLATE_FANOUT 0]
+if {!$edits_only && $isolate_fanout > 0 && [worst slow max] < $setup_target} {
+  set critical {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+      -group_path_count 300 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] > $isolate_fanout} {
+        dict set critical [get_full_name $net] [get_full_name $pin] $pin
+      }
+    }
+  }
+  dict for {name pins} $critical {
+    set net [get_nets -of_objects [lindex [dict values $pins] 0]]
+    set others [lmap load [get_pins -of_objects $net -filter "direction == input"] \
+      {expr {[dict exists $pins [get_full_name $load]] ? [continue] : $load}}]
+    if {[llength $others] < 2} {
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $others {
+      set box [[sta::sta_to_db_pin $load] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $others \
+      -location [list [expr {$sum_x / [llength $others]}] [expr {$sum_y / [llength $others]}]] \
+      -buffer_name eco${round}_isolate -net_name eco${round}_isolate_net
+    utl::info FLW 957 "ECO round $round: $name keeps [dict size $pins] loads on failing paths, [llength $others] move behind a buffer."
+  }
+}
+
 # Buffer removal is skipped: on the top's second round its slack estimate crashed the tool
 # (signal 11 in Resizer::stitchTrees).
-if {[worst slow max] < $setup_target} {
+if {!$edits_only && [worst slow max] < $setup_target} {
   repair_timing -setup -setup_margin $setup_target -skip_gate_cloning -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {!$edits_only} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 # Takes out the cell that drives a load pin and joins the pin to the cell's input net.
 proc remove_stage {pin} {
@@ -182,7 +247,7 @@ proc remove_stage {pin} {
 set delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set added 0
 set left 0
-dict for {name endpoint} [hold_misses] {
+dict for {name endpoint} [expr {$edits_only ? {} : [hold_misses]}] {
   lassign $endpoint pin hold_slack from_port
   set target [lindex [list $::hold_target $::port_hold_target $::macro_hold_target] $from_port]
   set setup_before [endpoint_slack $pin max slow]
@@ -270,7 +335,17 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-# A round that changes nothing ends the rounds: the previous database stands.
+# A round that changes nothing ends the rounds: the previous database stands. A first round of
+# the level's own edits that finds nothing to edit hands its start on to the repair rounds.
+if {$changed == 0 && $edits_only} {
+  puts $summary "round $round: no edits, $start handed on"
+  close $summary
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  orfs_write_db $::env(RESULTS_DIR)/eco_round_$round.odb
+  file copy -force $::env(RESULTS_DIR)/$start.spef $::env(RESULTS_DIR)/eco_round_$round.spef
+  exit
+}
 if {$changed == 0} {
   puts $summary "round $round: no cell changed, $start stands"
   close $summary

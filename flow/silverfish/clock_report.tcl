@@ -7,7 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CLOCK_REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 if {$stage eq "4_cts"} {
-  set_wire_rc -clock -layers {M5 M6}
+  # The tree's own estimate (clock_tree.tcl).
+  set_wire_rc -clock -resistance 0.0155812 -capacitance [expr {0.1738695 * 1.4}]
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing

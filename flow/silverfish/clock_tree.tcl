@@ -31,7 +31,11 @@ proc clock_net {name} {
 
 # The tree is estimated on the layers that clock nets route on, M5 to M7, rather than on the
 # platform's clock wire of 51 ohm/um, which made the top's long branches look twice as slow.
-set_wire_rc -clock -layers {M5 M6}
+# The platform's M5 and M6 figures are averaged (15.6 ohm/um, 0.174 fF/um), and the capacitance
+# is raised by 40%. On top 13 the routed clock arrived 55 ps after its estimate at SS on average,
+# and the top's registers 18 ps later than the lanes' taps; with the raised capacitance the
+# estimate of the same tree came within 6 ps and 9.5 ps (runs/silverfish_route.rst).
+set_wire_rc -clock -resistance 0.0155812 -capacitance [expr {0.1738695 * 1.4}]
 
 # GEOMETRY
 set lanes {}

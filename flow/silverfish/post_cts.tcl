@@ -7,9 +7,9 @@ source /opt/signoff/sdc.tcl
 # CLOCK PIN SLEW
 # Sign-off holds clock pins to 60 ps at the typical corner, and a gated branch of 33 return
 # registers reached 77 ps there behind the tree builder's leaf buffer. The flow has no typical
-# corner, so a driver with a clock pin over 80 ps at SS, a third above the typical limit, is sized
-# up one step at a time before the latencies are tuned.
-set clock_slew_limit 80.0
+# corner, so a driver with a clock pin over 70 ps at SS is sized up one step at a time before the
+# latencies are tuned.
+set clock_slew_limit 70.0
 set size_ladders {
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -26,11 +26,9 @@ proc next_size {master_name ladders} {
   }
   return ""
 }
-# A driver at its largest size, or one that is not sized, hands its slow pins to a new buffer at
-# their centre.
-proc split_slow_pins {inst pins} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+
+proc pins_centre {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set sum_x 0.0
   set sum_y 0.0
   foreach pin $pins {
@@ -38,11 +36,31 @@ proc split_slow_pins {inst pins} {
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
-  set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location $location \
-    -buffer_name clk_slew -net_name clk_slew_net
-  utl::info FLW 941 [format "Clock tree: %d pins of %s to a new buffer at %.1f, %.1f um for clock pin slew." \
-    [llength $pins] [$inst getName] {*}$location]
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# A driver at its largest size, or one that is not sized, hands its slow pins to a new buffer at
+# their centre and the rest of its loads to a second one at theirs, so that every sink of the net
+# keeps the same number of stages. With a buffer for the slow pins alone, those registers came
+# out of routing up to 90 ps after the rest of their gate's registers on top 13.
+proc split_slow_pins {inst pins} {
+  set slow_names [lmap pin $pins {get_full_name $pin}]
+  set others {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]]] {
+    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ni $slow_names} {
+      lappend others $pin
+    }
+  }
+  foreach group [list $pins $others] {
+    if {![llength $group]} {
+      continue
+    }
+    set location [pins_centre $group]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $group -location $location \
+      -buffer_name clk_slew -net_name clk_slew_net
+    utl::info FLW 941 [format "Clock tree: %d pins of %s to a new buffer at %.1f, %.1f um for clock pin slew." \
+      [llength $group] [$inst getName] {*}$location]
+  }
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   set slow_drivers {}
@@ -286,8 +304,8 @@ proc add_stage {load_pin location} {
 
 # CLOCK GATES
 # A gate's registers sit below the gate and its own tree, so a leaf's free registers first get
-# delay ahead of them to meet the mean of the leaf's gates. An early gate then gets delay stages
-# at its clock input to meet the free registers, and a late one is only reported.
+# delay ahead of them to meet the latest of the leaf's gates. Every other gate then gets delay
+# stages at its clock input to meet the free registers.
 set block [ord::get_db_block]
 set leaf_gates {}
 set gate_pins {}
@@ -299,12 +317,14 @@ foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
     dict lappend leaf_gates [string map {clk_leaf_buf_ clk_leaf_free_buf_} $leaf] $gate
   }
 }
+# The free registers meet the latest of the leaf's gates, which takes no delay itself. Meeting the
+# gates' mean left the later of two gates 13 ps behind its leaf on top 13.
 proc free_error {free gates} {
   set means [register_means]
   set errors {}
   foreach corner {slow fast} {
     set values [lmap gate $gates {dict get $means $gate $corner}]
-    dict set errors $corner [expr {[dict get $means $free $corner] - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set errors $corner [expr {[dict get $means $free $corner] - [tcl::mathfunc::max {*}$values]}]
   }
   return $errors
 }
