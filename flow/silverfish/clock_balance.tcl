@@ -96,8 +96,10 @@ proc balance_root {group} {
 }
 
 # TARGET
-# The lanes' registers sit at their tap plus the lane's mean register latency. The top's groups
-# meet the later of that and the median group, so that most groups take no delay.
+# The lanes' registers sit at their tap plus the lane's mean register latency. Delay can only be
+# added, so the level is set by the later groups: where the top's upper quartile group is later
+# than the lanes at both corners, the lanes' branch takes delay first, and the top's groups then
+# meet the lanes. On top 13 the readout's leaves and gates stood 18 to 67 ps after the lanes.
 proc lanes_target {corner} {
   set variable [expr {$corner eq "slow" ? "LANE_LIB_SLOW" : "LANE_LIB_FAST"}]
   set path [file rootname $::env($variable)].insertion
@@ -114,13 +116,13 @@ proc lanes_target {corner} {
 
 set balance_means [balance_groups]
 set balance_target {}
+set upper_target {}
 foreach corner {slow fast} {
   set values [lsort -real [lmap group [dict keys $balance_means] {dict get $balance_means $group $corner}]]
-  set median [lindex $values [expr {[llength $values] / 2}]]
-  set lanes [lanes_target $corner]
-  dict set balance_target $corner [expr {max($median, $lanes)}]
-  utl::info FLW 961 [format "Clock balance: %s lanes %.1f ps, median group %.1f ps, target %.1f ps." \
-    $corner $lanes $median [dict get $balance_target $corner]]
+  dict set upper_target $corner [lindex $values [expr {[llength $values] * 3 / 4}]]
+  dict set balance_target $corner [lanes_target $corner]
+  utl::info FLW 961 [format "Clock balance: %s lanes %.1f ps, upper quartile group %.1f ps." \
+    $corner [dict get $balance_target $corner] [dict get $upper_target $corner]]
 }
 
 # DELAY STAGES
@@ -139,6 +141,7 @@ proc balance_stage {pin location} {
 }
 
 proc stage_delay {inst} {
+  sta::worst_slack_cmd max
   set name [$inst getName]
   set input [balance_latency [get_pins $name/A]]
   set output [balance_latency [get_pins $name/Y]]
@@ -170,7 +173,20 @@ proc add_stages {pin errors} {
   return [list $best_count $step]
 }
 
+# LANES
 set balance_added 0
+set errors [dict map {corner target} $balance_target {expr {$target - [dict get $upper_target $corner]}}]
+if {[dict get $errors slow] < -8.0 && [dict get $errors fast] < -8.0} {
+  lassign [add_stages [get_pins clk_lanes_buf/A] $errors] count step
+  incr balance_added $count
+  foreach corner {slow fast} {
+    dict set balance_target $corner [expr {[dict get $balance_target $corner] + $count * [dict get $step $corner]}]
+  }
+  utl::info FLW 965 [format "Clock balance: %d stages before clk_lanes_buf, from %+.1f ps SS, %+.1f ps FF." \
+    $count [dict get $errors slow] [dict get $errors fast]]
+}
+
+# GROUPS AGAINST THE LANES
 dict for {group corners} $balance_means {
   set errors [dict map {corner target} $balance_target {expr {[dict get $corners $corner] - $target}}]
   if {[dict get $errors slow] > -8.0 || [dict get $errors fast] > -8.0} {
@@ -186,14 +202,4 @@ dict for {group corners} $balance_means {
     $count $group [dict get $step slow] [dict get $step fast] [dict get $errors slow] [dict get $errors fast]]
 }
 
-# LANES
-# Where the target stands later than the lanes' registers, the lanes' branch takes delay ahead
-# of its first buffer.
-set errors [dict map {corner target} $balance_target {expr {[lanes_target $corner] - $target}}]
-if {[dict get $errors slow] < -8.0 && [dict get $errors fast] < -8.0} {
-  lassign [add_stages [get_pins clk_lanes_buf/A] $errors] count step
-  incr balance_added $count
-  utl::info FLW 965 [format "Clock balance: %d stages before clk_lanes_buf, from %+.1f ps SS, %+.1f ps FF." \
-    $count [dict get $errors slow] [dict get $errors fast]]
-}
 utl::info FLW 964 "Clock balance: $balance_added delay stages."
