@@ -52,7 +52,37 @@ They scale with the period, so they hold for both revisions.
 
 Every input is registered at its pin and every output comes from a register. The base revision
 ships in the current stepping, which clocks the imager at 930 ps. The next stepping clocks it from
-the channelizer's PLL output at 897 ps.
+the channelizer's PLL output at 897 ps. Both revisions have the same pins, outline and scan
+order, and their budgets in time are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - budget outside the block
+     - share
+     - base, 930 ps
+     - ECO revision, 897 ps
+   * - ingest, in and out
+     - 65% of ``clk``
+     - 604.5 ps
+     - 583.05 ps
+   * - readout, in and out
+     - 40% of ``clk``
+     - 372.0 ps
+     - 358.8 ps
+   * - sync
+     - 50% of ``clk``
+     - 465.0 ps
+     - 448.5 ps
+   * - APB
+     - of ``pclk`` (10 ns)
+     - 4.0 ns
+     - 4.0 ns
+   * - scan, both clocks at 10 ns
+     - 50%
+     - 5.0 ns
+     - 5.0 ns
 
 Channelizer
 -----------
@@ -170,7 +200,7 @@ that it looked in.
    * - ``base``
      - 930 ps
      - ``build/lane/results/asap7/lane/eco``
-     - ``build/silverfish/results/asap7/silverfish/base``
+     - ``build/silverfish/results/asap7/silverfish/eco``
      - ``constraints``
    * - ``eco897``
      - 897 ps
@@ -178,7 +208,8 @@ that it looked in.
      - ``build/silverfish/results/asap7/silverfish/eco897``
      - ``constraints/eco``
 
-The lane of record for the base revision is the lane after its 930 ps ECO. Where its folder
+The database of record of each level for the base revision is the one after its 930 ps timing
+ECO. Where its folder
 does not exist, the base revision takes the lane before its ECO (``lane/base``), and make says
 so. An ECO lane that is still being built stops the target, since its folder has no GDS yet. The
 make variables ``HANDOFF_LANE_base``, ``HANDOFF_LANE_eco897``, ``HANDOFF_TOP_base`` and

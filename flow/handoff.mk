@@ -7,11 +7,11 @@ HANDOFF_REVISIONS = base eco897
 HANDOFF_CORNERS = slow typ fast
 
 # REVISIONS
-# The 930 ps ECO'd lane is the lane of record for the base revision. The top's folders can be
-# pointed at an ECO variant of the top.
+# Each level's 930 ps ECO result is its database of record for the base revision. The top's
+# folders can be pointed at another variant of the top.
 HANDOFF_LANE_base ?= $(if $(wildcard $(LANE_ECO_RESULTS)),$(LANE_ECO_RESULTS),$(LANE_RESULTS))
 HANDOFF_LANE_eco897 ?= $(LANE_ECO897_RESULTS)
-HANDOFF_TOP_base ?= $(TOP_RESULTS)
+HANDOFF_TOP_base ?= $(TOP_ECO_RESULTS)
 HANDOFF_TOP_eco897 ?= $(TOP_BUILD)/results/asap7/silverfish/eco897
 HANDOFF_SDC_base = constraints
 HANDOFF_SDC_eco897 = constraints/eco
