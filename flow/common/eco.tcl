@@ -176,9 +176,31 @@ if {!$edits_only && $round <= [env_or ECO_REPAIR_DESIGN_ROUNDS 1]} {
 }
 # LOAD ISOLATION
 # With ECO_ISOLATE_FANOUT set, a net on a failing setup path with more loads than that keeps only
-# its loads on failing paths, and the others move behind a new buffer at their centre. Repair
-# did not split such nets: at 897 ps the lane's worst paths ran through one BUFx10 with 102 loads
-# in the power unit.
+# its loads on failing paths, and the others move behind new buffers, in groups of at most that
+# many, halved by place along their longer side. Repair did not split such nets: at 897 ps the
+# lane's worst paths ran through one BUFx10 with 102 loads in the power unit. Behind a single
+# buffer the 99 others failed in turn, on a net as long as before.
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set placed {}
+  foreach load $loads {
+    set box [[sta::sta_to_db_pin $load] getBBox]
+    lappend placed [list $load [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set xs [lmap item $placed {lindex $item 1}]
+  set ys [lmap item $placed {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap item [lsort -real -index $axis $placed] {lindex $item 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [load_groups [lrange $sorted $half end] $limit]]
+}
+
 set isolate_fanout [env_or ECO_ISOLATE_FANOUT 0]
 if {!$edits_only && $isolate_fanout > 0 && [worst slow max] < $setup_target} {
   set critical {}
@@ -195,6 +217,7 @@ if {!$edits_only && $isolate_fanout > 0 && [worst slow max] < $setup_target} {
       }
     }
   }
+  set dbu [$block getDbUnitsPerMicron]
   dict for {name pins} $critical {
     set net [get_nets -of_objects [lindex [dict values $pins] 0]]
     set others [lmap load [get_pins -of_objects $net -filter "direction == input"] \
@@ -202,18 +225,20 @@ if {!$edits_only && $isolate_fanout > 0 && [worst slow max] < $setup_target} {
     if {[llength $others] < 2} {
       continue
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $others {
-      set box [[sta::sta_to_db_pin $load] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set groups [load_groups $others $isolate_fanout]
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set box [[sta::sta_to_db_pin $load] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $group \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+        -buffer_name eco${round}_isolate -net_name eco${round}_isolate_net
     }
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $others \
-      -location [list [expr {$sum_x / [llength $others]}] [expr {$sum_y / [llength $others]}]] \
-      -buffer_name eco${round}_isolate -net_name eco${round}_isolate_net
-    utl::info FLW 957 "ECO round $round: $name keeps [dict size $pins] loads on failing paths, [llength $others] move behind a buffer."
+    utl::info FLW 957 "ECO round $round: $name keeps [dict size $pins] loads on failing paths, [llength $others] move behind [llength $groups] buffers."
   }
 }
 
