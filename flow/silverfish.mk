@@ -153,7 +153,9 @@ top_eco_orfs = $(TOP_ORFS) FLOW_VARIANT=$(1) \
 	LANE_LIB_FAST=$(abspath $(2)/lane_fast.lib) \
 	ECO_TYP_LIBS=$(abspath $(2)/lane_typ.lib) \
 	ADDITIONAL_GDS=$(abspath $(2)/6_final.gds) \
-	ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 ECO_MACRO_HOLD_TARGET=20.0 ECO_SETUP_TARGET=2.0
+	$(TOP_ECO_TARGETS)
+TOP_ECO_TARGETS = ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 ECO_MACRO_HOLD_TARGET=20.0 \
+	ECO_SETUP_TARGET=2.0
 
 # $(1) variant, $(2) start folder, $(3) constraints for the rounds, $(4) lane results folder,
 # $(5) rounds, $(6) further settings of the round script
@@ -176,21 +178,23 @@ endef
 
 TOP_ECO_SETTINGS = ECO_SDC=$(abspath constraints/silverfish.sdc) \
 	ECO_ROUND1_TCL=$(abspath flow/silverfish/clock_balance.tcl)
-TOP_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/silverfish.sdc)
+TOP_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/silverfish.sdc) ECO_ISOLATE_FANOUT=32
 
 TOP_ECO_LANE ?= build/lane/results/asap7/lane/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/silverfish/eco
-TOP_ECO_INPUTS = $(TOP_BUILD)/final.odb flow/silverfish.mk flow/common/eco.tcl flow/common/eco_round.tcl flow/silverfish/clock_balance.tcl $(TOP_CONFIG) \
+TOP_ECO_INPUTS = $(TOP_BUILD)/final.odb flow/common/eco.tcl flow/common/eco_round.tcl flow/silverfish/clock_balance.tcl $(TOP_CONFIG) \
 	$(addprefix $(TOP_ECO_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib 6_final.gds)
 TOP_ECO897_LANE ?= build/lane/results/asap7/lane/eco897
-TOP_ECO897_INPUTS = $(TOP_BUILD)/eco.odb flow/silverfish.mk flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco/silverfish.sdc \
+TOP_ECO897_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco/silverfish.sdc \
 	$(addprefix $(TOP_ECO897_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib 6_final.gds)
 
 .PHONY: top-eco top-eco897
 
 top-eco: $(TOP_BUILD)/eco.odb
 
-$(TOP_BUILD)/eco.hash: $(TOP_BUILD)/final.odb
+# The rounds' settings count as inputs too.
+$(TOP_BUILD)/eco.hash: $(TOP_BUILD)/final.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_ECO_INPUTS) --text "$(TOP_DONT_USE) $(TOP_ECO_TARGETS) $(TOP_ECO_ROUNDS) $(TOP_ECO_SETTINGS)"
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_eco_rounds,eco,$(TOP_RESULTS),$(TOP_RESULTS)/6_final.sdc,$(TOP_ECO_LANE),$(TOP_ECO_ROUNDS),$(TOP_ECO_SETTINGS))
@@ -198,7 +202,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 
 top-eco897: $(TOP_BUILD)/eco897.odb
 
-$(TOP_BUILD)/eco897.hash: $(TOP_BUILD)/eco.odb
+$(TOP_BUILD)/eco897.hash: $(TOP_BUILD)/eco.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_ECO897_INPUTS) --text "$(TOP_DONT_USE) $(TOP_ECO_TARGETS) $(TOP_ECO897_ROUNDS) $(TOP_ECO897_SETTINGS)"
 
 $(TOP_BUILD)/eco897.odb: $(TOP_BUILD)/eco897.hash
 	$(call top_eco_rounds,eco897,$(TOP_ECO_RESULTS),constraints/eco/silverfish.sdc,$(TOP_ECO897_LANE),$(TOP_ECO897_ROUNDS),$(TOP_ECO897_SETTINGS))
