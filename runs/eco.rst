@@ -45,14 +45,14 @@ The database paths are ``[vars]`` entries:
      - default
      - use
    * - ``lane_base``
-     - ``build/lane/results/asap7/lane/base``
-     - the lane's base, ``build/lane/results/asap7/lane/eco`` once the 930 ps closure lands
+     - ``build/lane/results/asap7/lane/eco``
+     - the lane's routed base, its 930 ps closure
    * - ``lane_run``
      - ``build/lane/results/asap7/lane/eco897``
      - the lane's ECO result
    * - ``top_base``
-     - ``build/silverfish/results/asap7/silverfish/base``
-     - the top's routed base
+     - ``build/silverfish/results/asap7/silverfish/eco``
+     - the top's routed base, its 930 ps closure
    * - ``top_run``
      - ``build/silverfish/results/asap7/silverfish/eco897``
      - the top's ECO result

@@ -4,7 +4,8 @@
 # group of the top's registers on the extracted wires and puts delay stages ahead of the early
 # ones, as the tree stage does. It runs inside flow/common/eco.tcl, after the incremental
 # router has started, so the new stages are legalized and routed with the round's other edits.
-# Figures are ps, midway between early and late, as the port budgets measure them.
+# Figures are ps, midway between early and late, as the port budgets measure them. The script
+# runs at the round script's level, so its names must not be the round's own (corners, round).
 
 # GROUPS
 # A register belongs to the clock gate above it, or else to its leaf buffer.
@@ -187,8 +188,8 @@ if {[dict get $errors slow] < -8.0 && [dict get $errors fast] < -8.0} {
 }
 
 # GROUPS AGAINST THE LANES
-dict for {group corners} $balance_means {
-  set errors [dict map {corner target} $balance_target {expr {[dict get $corners $corner] - $target}}]
+dict for {group group_means} $balance_means {
+  set errors [dict map {corner target} $balance_target {expr {[dict get $group_means $corner] - $target}}]
   if {[dict get $errors slow] > -8.0 || [dict get $errors fast] > -8.0} {
     if {[dict get $errors slow] > 12.0 && [dict get $errors fast] > 12.0} {
       utl::warn FLW 962 [format "Clock balance: %s late by %.1f ps SS, %.1f ps FF." $group \
