@@ -306,9 +306,10 @@ The 33 ps of the dry run's WNS is the period cut itself (930 - 897 = 33 ps) on t
 Lane ECO rounds at 897 ps
 -------------------------
 
-``make lane-eco897 LANE_CORES=8`` runs ``flow/common/eco.tcl`` from the 930 ps lane of record
-(``build/lane/results/asap7/lane/eco``) with ``constraints/eco/lane.sdc``. Two attempts were made
-in this session, both stopped short of a result of record.
+``make lane-eco897`` runs ``flow/common/eco.tcl`` from the 930 ps lane of record
+(``build/lane/results/asap7/lane/eco``) with ``constraints/eco/lane.sdc``. Four attempts were
+made. The first two stopped short of a result of record, the third was stopped after one round,
+and the fourth closed.
 
 The first ran three rounds with a version of the script that compared master and place alone:
 
@@ -325,24 +326,40 @@ cells, which the script did not count as a change, so it declared the round empt
 rounds ended on round 2. Rounds 1 and 2 had swapped pins on six cells without rerouting them as
 well, so that database is not usable. The script now compares every pin's net too.
 
-The second attempt, on the current script, ran one round before it was stopped to free the
-machine for the top: -27.0 ps to -22.9 ps at SS with 15 cells (14 Vt swaps), hold +3.5 ps at
-FF. Its repair reached -4.9 ps on its own estimate. The 18 ps that the reroute gave back lie on
-the power unit's write data from ``u_power/s3_pixel[1]``, whose output drives 102 loads through
-one BUFx10 (``place5665``): the first gate behind it takes 160 ps at SS, most of it the wire of
-that net, and the launching register is clocked 46 ps after the capturing one. A resized cell's
-nets are judged on placement estimates until the next extraction, so each round recovers only
-part of what it plans. Splitting the 102 loads by place, which repair did not try, is the next
-fix to try; with the 4% budget (about 1,856 cells) the cell count is not the limit.
+The second attempt ran one round before it was stopped to free the machine for the top:
+-27.0 ps to -22.9 ps at SS with 15 cells (14 Vt swaps), hold +3.5 ps at FF. Its repair reached
+-4.9 ps on its own estimate. The 18 ps that the reroute gave back lie on the power unit's write
+data from ``u_power/s3_pixel[1]``, whose output drives 102 loads through one BUFx10
+(``place5665``): the first gate behind it takes 160 ps at SS, most of it the wire of that net.
+A net whose pins change loses its extracted wires and is timed on pin loads alone until the
+next extraction, so each round recovers only part of what it plans. Repair did not split the
+net.
 
-What was not done
------------------
+The rounds now isolate loads (``ECO_ISOLATE_FANOUT=32`` for the 897 ps rounds): a net with
+more than 32 loads on a failing setup path keeps only the loads on failing paths, and the
+others move behind new buffers. In the third attempt they moved behind one BUFx6f, and the
+first round came out at -25.2 ps: the 99 loads behind that buffer then failed in turn, on a net
+as long as before, and the second round isolated that buffer's net again. It was stopped. In the
+fourth attempt the other loads are halved by place until each group has at most 32, and each
+group gets its own buffer at its centre:
 
-- No ECO flow was run, and no ECO database exists yet. ``eco-count-lane`` and ``eco-count-top``
-  therefore fail as they should, with ``cannot run: ... no such database``.
-- On the base, only slack and the constraint checks were run. ``frozen``, ``goals`` and the
-  other checks of the ECO configurations wait for an ECO result. The dry runs report
-  ``period_ns=0.897``, the figure that the period goal bounds.
-- The cell estimates come from the triage sessions above, which are not kept in the
-  repository. A fix was not tried, so the number of cells that one would touch is not known.
-- The top's figures rest on the lane's Liberty views as given, not on flat timing.
+::
+
+    [INFO FLW-0957] ECO round 1: u_power/net5664 keeps 3 loads on failing paths, 99 move behind 4 buffers.
+    [INFO FLW-0957] ECO round 1: u_front_end/net5779 keeps 1 loads on failing paths, 41 move behind 2 buffers.
+
+The 897 ps rounds also read the constraints again on the extracted parasitics (``ECO_SDC``),
+as the top's rounds do. Figures in ps, on each round's extraction:
+
+=======  =========  =========  =========  ==================================================
+round    SS setup   FF setup   FF hold    instances touched (``make eco-count-lane``)
+=======  =========  =========  =========  ==================================================
+before   -27.0      +94.3      +0.5
+1        -1.7       +92.9      +1.2       33: 6 load buffers, 6 delay cells, 21 Vt swaps
+2        +2.3       +93.2      +1.2       1 Vt swap
+3        +2.3       +93.2      +1.2       none, targets met
+total                                     34 of 46,425 (0.07%), no cell moved
+=======  =========  =========  =========  ==================================================
+
+Hold at SS and TT stays above 14 ps. TNS at SS went from -348.6 ps to 0. The round script's own
+lines are in ``build/lane/reports/asap7/lane/eco897/eco_rounds.txt`` and the counts beside it.
