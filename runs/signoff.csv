@@ -14,3 +14,18 @@ lane,setup_slack_ns,0.004166
 lane,synth_cells,45255
 lane,timed_endpoints,15802
 lane,wire_length_um,242585
+lane-eco,bench_credit_latency_cycles,6
+lane-eco,bench_power_end_ns,339553
+lane-eco,bench_power_start_ns,276891
+lane-eco,cell_area_um2,5862.85
+lane-eco,core_area_um2,21674
+lane-eco,die_area_um2,22965.9
+lane-eco,excepted_endpoints,0
+lane-eco,exceptions,4
+lane-eco,hold_slack_ns,0.001448
+lane-eco,period_ns,0.897
+lane-eco,power_mw,46.5395
+lane-eco,setup_slack_ns,0.002227
+lane-eco,synth_cells,45255
+lane-eco,timed_endpoints,15802
+lane-eco,wire_length_um,242653
