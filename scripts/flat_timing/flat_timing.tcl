@@ -159,6 +159,13 @@ source $::env(FLAT_ROOT)/constraints/silverfish.sdc
 if {!$gates_checked} {
   error "flat timing: the SDC set no clk_period, so the clock gates were not checked"
 }
+
+# The constraints' setup false path to the lanes' scan inputs outside shift names the lanes'
+# pins, which here are hierarchical and no endpoint (Warning 1551). It is set through them
+# instead, so that the paths stop at the same place as on the lanes' views.
+if {$mode ne "shift"} {
+  set_false_path -setup -through [get_pins u_lane*/scan_in*]
+}
 set listing [open $reports/held_open.rpt w]
 foreach pin $held_open {
   puts $listing [get_full_name $pin]
