@@ -373,3 +373,48 @@ return registers is back, just under the tree stage's 80 ps threshold at SS.
 
 Top 12's sign-off run finished with DRC passing (463 of 2,312 windows, 603,252 markers in 17
 rules that stock blocks break too) and levels passing against the lane's run of record.
+
+Top 14
+~~~~~~
+
+``make top-finish TOP_CORES=8`` and ``make top-eco TOP_CORES=8`` in ``build/silverfish`` at
+``8efeb53`` to ``95f4ed5``. Three causes found on top 13 were fixed at the tree and in the ECO
+rounds:
+
+- The clock's estimate. Top 13's routed clock arrived 55 ps after the tree stage's placement
+  estimate at SS on average, and the top's registers 18 ps later than the lanes' taps. The same
+  tree estimated with the clock wire's capacitance raised by 40% (15.6 ohm/um and 0.243 fF/um)
+  came within 6 ps and 9.5 ps. The readout FIFO's branch still drifted 11 to 17 ps more than the
+  rest, and the west end's registers 22 to 39 ps less.
+- The clock-pin slew buffers. A buffer for the slow pins alone added a stage to those registers
+  only, 70 to 90 ps after routing on top 13. The tree stage now gives the rest of the driver's
+  loads a buffer too, and acts from 70 ps at SS. The free registers of a leaf meet the latest of
+  its gates instead of their mean.
+- The ECO's reference register. The rounds read the constraints written by the flow, whose input
+  reference register (``u_readout.u_fifo.g_slot[3].word_q[13]``) the tree stage had chosen on
+  its estimates. On top 13's database the input path ``scan_in[33]`` to the readout FIFO read
+  +4.7 ps of hold at FF that way, and -3.8 ps, sign-off's figure, with the constraints read
+  again on the extracted parasitics (-4.2 ps with three corners loaded). The rounds now read
+  them again (``ECO_SDC``), and the port hold target went back from 6 ps to 3 ps.
+
+The first ECO round now balances the clock on the routed wires
+(``flow/silverfish/clock_balance.tcl``). On top 14 it found the lanes at 643.8 ps (SS) and
+432.0 ps (FF) against 660.8 ps and 437.5 ps for the upper quartile group, so the lanes took no
+delay, and it put 10 BUFx24 stages ahead of eight early groups (``clk_leaf_buf_5`` and
+``clk_leaf_buf_14`` 57 and 51 ps early at SS). The other three rounds repaired::
+
+    before 1   slow  setup   -14.0 ps  TNS    -44.0 ps  hold    -9.0 ps
+    before 1   fast  setup   120.6 ps  TNS      0.0 ps  hold   -22.6 ps
+    round 1: 18 cells new, resized or moved, 0 delay cells at hold endpoints
+    after 1    slow  setup   -22.3 ps  TNS   -126.1 ps  hold    -9.0 ps
+    round 2: 221 cells new, resized or moved, 94 delay cells at hold endpoints
+    after 2    slow  setup    -7.0 ps  TNS    -13.4 ps  hold    19.2 ps
+    after 2    fast  setup   129.6 ps  TNS      0.0 ps  hold    -2.5 ps
+    round 3: 25 cells new, resized or moved, 12 delay cells at hold endpoints
+    round 4: 4 cells new, resized or moved, 2 delay cells at hold endpoints
+    after 4    slow  setup     2.3 ps  TNS      0.0 ps  hold    20.9 ps
+    after 4    fast  setup   127.1 ps  TNS      0.0 ps  hold     3.4 ps
+    after 4: 0 hold endpoints under target
+
+The first sign-off run of top 14 passed slack and clocks, and failed both only on their pending
+rows, which were then removed and the whole run started again.
