@@ -377,8 +377,8 @@ rules that stock blocks break too) and levels passing against the lane's run of 
 Top 14
 ~~~~~~
 
-``make top-finish TOP_CORES=8`` and ``make top-eco TOP_CORES=8`` in ``build/silverfish`` at
-``8efeb53`` to ``95f4ed5``. Three causes found on top 13 were fixed at the tree and in the ECO
+``make top-finish TOP_CORES=8`` at ``8efeb53`` and ``make top-eco TOP_CORES=8`` at ``c487c6c``,
+in ``build/silverfish``. Three causes found on top 13 were fixed at the tree and in the ECO
 rounds:
 
 - The clock's estimate. Top 13's routed clock arrived 55 ps after the tree stage's placement
