@@ -363,3 +363,28 @@ total                                     34 of 46,425 (0.07%), no cell moved
 
 Hold at SS and TT stays above 14 ps. TNS at SS went from -348.6 ps to 0. The round script's own
 lines are in ``build/lane/reports/asap7/lane/eco897/eco_rounds.txt`` and the counts beside it.
+
+Top ECO rounds at 897 ps
+------------------------
+
+``make top-eco897 TOP_CORES=6`` at ``6bb4e74`` (round script at ``18c6d48``) ran from top 14's
+930 ps closure (``build/silverfish/results/asap7/silverfish/eco``) with the 897 ps lane's views
+and GDS, ``constraints/eco/silverfish.sdc`` read again on each round's parasitics, and load
+isolation at 32 loads, which found no net to split. The clock tree is not touched: the first
+round's clock balance runs in the 930 ps closure only. Figures in ps, on each round's
+extraction, with the instances that ``make eco-count-top`` counts:
+
+=======  =========  =========  =========  ==================================================
+round    SS setup   FF setup   FF hold    instances touched
+=======  =========  =========  =========  ==================================================
+before   -28.8      +115.6     +3.4       TNS -1,543.8 ps at SS
+1        -6.1       +120.9     +2.9       100: 3 delay cells, 18 resized, 79 Vt swaps
+2        +2.2       +120.9     +2.9       10: 3 resized, 7 Vt swaps
+3        +2.7       +122.2     +2.3       none (one hold endpoint under the 3 ps target)
+total                                     106 of 14,860 (0.71%), largest move 1.8 um
+=======  =========  =========  =========  ==================================================
+
+The endpoint left under target in round 3 is the input path ``scan_in[33]`` to
+``u_readout.u_fifo.rd_data[51]`` at +2.3 ps, which no delay cell could take without breaking
+its setup. Round 3's figures differ from round 2's after-figures because the constraints are
+read again at the start of each round, and with them the input reference register.

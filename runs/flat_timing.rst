@@ -235,3 +235,49 @@ The transition limit halved the setup miss into the lanes (-102.8 to -45.3 ps at
 misses and the return skew stay, both from the late return branches; the 20 ps hold target on
 lane-launched paths did not reach them, since the views read those paths with more slack than
 flat timing does.
+
+Top 14
+------
+
+``make flat-timing`` on top 14 after its four ECO rounds (``build/flat_timing/6_final``), first at
+``c487c6c`` and again at ``ea52983``. The first run's worst setup path, -72.94 ps at SS, ran from
+``scan_in[22]`` into ``u_lane5/u_power/s3_word[10]``: the constraints' func-mode setup false path
+to the lanes' scan inputs names the lanes' pins, which in the flat netlist are hierarchical and
+no endpoint::
+
+    Warning 1551: /work/main/constraints/silverfish.sdc line 117, 'u_lane0/scan_in[3]' is not a valid endpoint.
+
+The script now sets that false path through the hierarchical pins, as the lanes' views apply
+it. The second run::
+
+    slow func at 930 ps: setup -33.84 ps, hold -12.03 ps, TNS -1592.42 ps, crossing setup -33.84 ps
+      (u_ingest.beat_data[46]$_DFF_P_ -> u_lane3/vin_data_port_q[46]$_DFF_P_), crossing hold -12.03 ps
+      (u_lane2/u_config/cfg_rdata[10]$_SDFF_PN0_ -> u_config_bus.g_return[2].rdata_q[10]$_DFF_P_),
+      clk skew 110.13 ps, steering skew 44.60 ps and return skew 104.90 ps of 46.50 ps
+    fast func at 930 ps: setup 124.87 ps, hold -7.08 ps, return skew 76.80 ps of 46.50 ps
+    slow func return skew by lane (ps): u_lane0 36.8, u_lane1 27.1, u_lane2 43.9, u_lane3 91.7,
+      u_lane4 90.9, u_lane5 28.6, u_lane6 44.3, u_lane7 92.9
+
+==================================  ===============  ===============
+figure, SS                          top 13           top 14
+==================================  ===============  ===============
+setup into the lanes (crossing)     -33.41           -33.84
+hold across the lane edge           -12.55           -12.03
+steering skew                       33.77            44.60
+return skew                         114.43           104.90
+==================================  ===============  ===============
+
+The return skew is now that of three gates, ``u_config_bus.g_return[3]``, ``[4]`` and ``[7]``,
+whose registers sit 772 to 780 ps against about 690 ps for the rest of the top. Their clock path
+(``u_config_bus.g_return[4].rdata_q[2]``, SS)::
+
+    clkbuf_2_0__f_clk_gated_4/Y (BUFx24)   696.6
+    clk_slew7076/Y (BUFx24)                752.0
+    clk_slew7084/Y (BUFx24)                779.1
+
+The tree stage's clock-pin slew step gave the slow pins of the tree builder's leaf net a buffer,
+sized it to BUFx24, and then split that buffer's own pins once more, so these registers run two
+stages behind the gate's other leaves. The first ECO round's clock balance measures a gate's
+registers as one group, whose mean was early, and gave ``g_return[4]`` a further stage. The fix
+lies at the tree builder (leaf clusters small enough that no pin needs a buffer of its own), and
+needs a new top.

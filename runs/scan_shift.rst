@@ -61,3 +61,19 @@ passed on the lane of record in 66 s, and ``make scan-shift-top`` with the same 
 ``SCAN_SHIFT_TOP_RUN=build/silverfish/results/asap7/silverfish/eco`` passed on top 12 after its
 ECO rounds in 1,111 s (35 chains, 2,798 scan flops of the top's own, the last chain on pclk),
 so the ECO rounds kept every chain and its order.
+
+Top 14 and the 897 ps revision
+------------------------------
+
+The same targets on top 14 after its four ECO rounds
+(``SCAN_SHIFT_TOP_RUN=build/silverfish/results/asap7/silverfish/eco``, with the 930 ps lane)::
+
+    trace: silverfish has 35 chains and 2798 scan flops of its own
+    scan shift top at 6_final: PASS (1098 s)
+
+and on the 897 ps lane (``SCAN_SHIFT_LANE_RUN=build/lane/results/asap7/lane/eco897``)::
+
+    scan shift lane at 6_final: PASS (58 s)
+
+The clock balance's delay stages and the 897 ps rounds left every chain and its order as they
+were.

@@ -6,83 +6,86 @@ complex voltages of 256 antennas for eight fine channels over a credit-based lin
 the station's snapshot sync closes the integration. Each lane streams one antenna per cycle
 through a complex gain and a seed-phasor multiply into a linear array of four pixel processors
 that pass phasors neighbor to neighbor. The design is built in ASAP7 for 930 ps (1.075 GHz), and
-a later timing ECO on the frozen netlist is to take it to 897 ps (1.115 GHz).
+a timing ECO on the frozen netlist takes it to 897 ps (1.115 GHz) for the next stepping.
 
 ![routed lane, the hardened block of which the top holds eight](runs/lane_route.png)
 
-**Status: not signed off.** The lane is signed off at 930 ps: its whole `signoff run` gives
-SIGNOFF PASS on the ECO lane (`make lane-eco`, three rounds on the routed lane). The top is
-routed to GDS and through three ECO rounds of its own (top 12). Its sign-off run passes clocks,
-IR, routing, LVS, equivalence and the benches, misses hold by 0.96 ps on one scan input, and
-finds 296 slew pins at the lanes' inputs under a transition limit added after it was built.
-Flat timing across the lane boundary fails. The 897 ps revision is not built. Every miss stands in
-`signoff/pending` with its figure, and the figures below name their run and commit. The RTL is
-frozen at `45382d9`.
+**Status: signed off level by level, not released.** Each level gives SIGNOFF PASS in a whole
+`signoff run` at 930 ps (lane 4 ECO, top 14) and at 897 ps (`lane-eco`, `silverfish-eco`:
+TOP897_STATUS). Flat timing across the lane boundary, which the project's own script judges,
+still fails: the top's return registers behind three clock gates are clocked up to 90 ps after
+the lanes' output registers. `make signoff` has not run from a clean checkout, so the figures
+below come from stage-by-stage runs, each named with its commit, and no release has been cut.
+Every miss stands in `signoff/pending` with its figure. The RTL is frozen at `45382d9`.
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | base, 930 ps | ECO revision, 897 ps |
 |---|---|---|---|
-| cycles per snapshot per lane, all lanes busy | at most 65,536 | 65,536 | sign-off bench, `cd44f1b` |
-| credit latency without back-pressure | at most 6 cycles | 6 | sign-off bench, `cd44f1b` |
-| lane cells (estimate 26,000) | at most 52,000 | 45,255 at synthesis | lane 4, `runs/lane_route.rst` |
-| lane setup and hold, routed, SS/TT/FF, both modes | 0 ps | +4.2 ps setup, +1.0 ps hold | lane 4 ECO, `cd44f1b`, sign-off PASS |
-| lane DRC, LVS, routing | no class beyond a stock block's | pass | lane 4 ECO |
-| lane static IR drop | 0.8% per rail | 0.65% VSS, 0.54% VDD | lane 4 ECO |
-| lane power on the power run | | 45.6 mW at TT | lane 4 ECO |
-| macro power (256x64 and 256x128: 2.5 mW, smaller: 1.5 mW) | each figure once | 19.656 mW = 19.5 mW + 0.156 mW of nets | `make macro-power`, lane 4 ECO |
-| top setup, routed, both modes | 0 ps | pass at SS, TT and FF | top 12 after three ECO rounds, `bb675c5` |
-| top hold, routed, both modes | 0 ps | -0.96 ps at FF (`scan_in[33]`, 2 endpoints) | top 12 |
-| top slew | 320 ps | 296 pins over, worst 1.87 ns at `u_lane3/test_mode` | top 12, judged under the later design-wide limit |
-| top clock-pin slew at TT, port-register skew | 60 ps, 46.5 ps | pass | top 12 |
-| top static IR drop | 1.7% per rail | 1.34% VDD, 1.35% VSS (374 mW) | top 12, `runs/silverfish_ir.png` |
-| top DRC, LVS, routing | no class beyond a stock block's | LVS and routing pass; DRC not yet read | top 12 |
-| flat timing across the lane boundary, 930 ps | 0 ps | -45.3 ps setup, -12.6 ps hold (SS) | `make flat-timing` on top 13 (top 12: -102.8, -12.4) |
-| skew from steering to the lanes' port registers | 46.5 ps | 32.1 ps at SS, 27.2 ps at FF | flat timing, top 12 |
-| skew from the lanes' outputs to the top's registers | 46.5 ps | 114.4 ps at SS | flat timing, top 13 (top 11: 59.6) |
-| channels between lanes | at most 12 um | 11.88 um central, 11.99 um between columns | `runs/silverfish_place.rst` |
-| lane outline (frozen) | 23,000 um2 | 145.152 x 158.220 um (22,966 um2) | `flow/lane/interface.json` |
-| top outline | 226,000 um2 | 671.814 x 335.880 um (225,650 um2) | `runs/silverfish_place.rst` |
-| SLVT share per level | at most 28% | lane 0%, top 4.0% | `scripts/check_floorplan.py` |
-| line and branch coverage | at least 90% | lane 99.7% and 98.7%, top 99.8% and 99.4% | sign-off runs |
-| mutants caught | at least 85% | lane 93.3%, top 96.7% | sign-off runs, `runs/mutants.rst` |
+| cycles per snapshot per lane, all lanes busy | at most 65,536 | 65,536 | same RTL |
+| credit latency without back-pressure | at most 6 cycles | 6 | 6 |
+| lane cells (estimate 26,000) | at most 52,000 | 45,255 at synthesis | same netlist |
+| lane setup and hold, routed, SS/TT/FF, both modes | 0 ps | +4.2 ps, +1.0 ps | +2.2 ps, +1.4 ps |
+| lane static IR drop | 0.8% per rail | 0.65% VSS, 0.54% VDD | 0.67% |
+| lane power on the power run, TT | | 45.6 mW | 46.5 mW |
+| lane DRC, LVS, routing | no class beyond a stock block's | pass | pass |
+| macro power (256x64 and 256x128: 2.5 mW, smaller: 1.5 mW) | each figure once | 19.656 mW | 19.656 mW |
+| top setup and hold, routed, SS/TT/FF, both modes | 0 ps | +3.1 ps, +3.4 ps | TOP897_SLACK |
+| top slew, capacitance | 320 ps, cells' limits | pass | TOP897_ELEC |
+| top clock-pin slew at TT, port-register skew | 60 ps, 46.5 ps | pass | TOP897_CLOCKS |
+| top static IR drop, lanes' power included | 1.7% per rail | 1.38% (9.65 mV, 374.6 mW) | TOP897_IR |
+| top DRC, LVS, routing, levels | no class beyond a stock block's | pass | TOP897_DRC |
+| instances an ECO touches | at most 4% per level | | lane 34 (0.07%), top 106 (0.71%) |
+| flat timing across the lane boundary | 0 ps | FLAT930_SLACK | FLAT897_SLACK |
+| skew from steering to the lanes' port registers | 5% of the period | FLAT930_STEER | FLAT897_STEER |
+| skew from the lanes' outputs to the top's registers | 5% of the period | FLAT930_RETURN | FLAT897_RETURN |
+| channels between lanes | at most 12 um | 11.88 um central, 11.99 um between columns | frozen |
+| lane outline (frozen) | 23,000 um2 | 145.152 x 158.220 um (22,966 um2) | frozen |
+| top outline | 226,000 um2 | 671.814 x 335.880 um (225,650 um2) | frozen |
+| SLVT share per level | at most 28% | lane 0.3%, top 2.0% | lane 0.3%, top 2.3% |
+| line and branch coverage | at least 90% | lane 99.7% and 98.7%, top 99.8% and 99.4% | same |
+| mutants caught | at least 85% | lane 93.3%, top 96.7% | same |
 
-Paths through the SRAMs rest on their typical-only views, so slack on those paths and the SRAMs'
-power are estimates.
+The runs behind the columns:
+
+| column | lane | top |
+|---|---|---|
+| base, 930 ps | lane 4 ECO: rounds and sign-off at `cd44f1b`, `runs/lane_route.rst` | top 14: tree at `8efeb53`, ECO rounds at `c487c6c`, sign-off recorded in `318b26a`, `runs/silverfish_route.rst` |
+| ECO revision, 897 ps | rounds at `18c6d48`, sign-off recorded in `4e0d44f`, `runs/eco.rst` | rounds at `6bb4e74`, TOP897_RECORD, `runs/eco.rst` |
+| flat timing | `make flat-timing` on both ECO results, `runs/flat_timing.rst` | |
+
+The lane's 930 ps rounds ran on the round script of `cd44f1b`. The script has since gained
+settings (constraints read again, load isolation, a first round of the level's own edits) that
+the lane's 930 ps rounds do not set, and a driver that sources it; `make lane-eco` has not been
+run again on that script. Paths through the SRAMs rest on their typical-only views, so slack on
+those paths and the SRAMs' power are estimates.
 
 What is open:
 
-- The top (`runs/silverfish_route.rst`). Top 12, on the rebuilt grid, passes IR (it read 6.45%
-  and 8.16% on the old grid in a model matched to sign-off), clocks and routing, but misses
-  hold by 0.96 ps where its ECO rounds read +3.6 ps, so the rounds now keep 6 ps on paths from
-  the top's inputs. Its 296 slew pins are the lanes' inputs, which had no transition limit until
-  the constraints set one on the whole design after it was built. Top 13 (`776d1c4`, built in
-  `build/silverfish7`) carries that limit: its sign-off passes electrical, IR, routing and LVS,
-  but misses hold by 3.77 ps on the same scan input and clock-pin slew by 12.4 ps on three
-  return registers; its DRC had not finished when these figures were taken.
-- Flat timing (`make flat-timing`) fails where the lanes' views and the flat netlist disagree:
-  the nets into the lanes were never held to a slew limit (632 ps at `u_lane7`'s configuration
-  input on top 11), and hold from the lanes' outputs reads up to 15 ps worse than on the views,
-  which the top's ECO rounds now cover with a 20 ps target. On top 12 the return skew also
-  doubled (124.2 ps), because the buffers that took the slow clock pins of the
-  `u_config_bus.g_return` branches made them late and the tree's tuning only reports late gates.
-- The 897 ps revision: the lane's ECO rounds stopped at -22.9 ps after one round
-  (`runs/eco.rst`), and the top's have not run. `make handoff` writes the views of both levels
-  and revisions, and has run on the lane alone.
-- `make signoff` (`scripts/signoff.sh`) has not run from a clean checkout. The stages behind the
-  figures, run one by one on 15 cores and partly beside one another: the lane from synthesis to
-  GDS 40 minutes, its ECO rounds 35, its sign-off 21 to 26; the top from synthesis to GDS
-  52 minutes, its sign-off about 30 minutes without DRC.
+- Flat timing (`runs/flat_timing.rst`). The sign-off runs time the top on the lanes' Liberty
+  views, and the project's flat run of both netlists fails on the return registers of
+  `u_config_bus.g_return[3]`, `[4]` and `[7]`. Their gates' registers span about 120 um, the
+  tree builder's leaf nets there reached the clock-pin slew limit, and the buffers that the tree
+  stage adds for those pins put the registers behind them one or two stages later than the
+  gate's other registers. The first ECO round's clock balance works on whole groups and cannot
+  bring a late part of a group back. The next fix is at the tree builder: leaf clusters small
+  enough that no pin needs a buffer of its own.
+- Release 1.0 and `make signoff` from a clean checkout (`scripts/signoff.sh`). Neither has run.
+  The stages behind the figures, on 15 cores and partly beside one another: the lane from
+  synthesis to GDS 40 minutes, its ECO rounds 35; the top from synthesis to GDS 55 minutes, its
+  four ECO rounds 53 minutes, its 897 ps rounds 41 minutes; a whole sign-off run of the lane
+  17 to 26 minutes and of the top 50 minutes, most of it DRC.
 - The lane has 45,255 cells against the estimate of 26,000, and `PROCESSORS` stays at 4,
   because P = 3 misses the throughput target (`runs/synthesis.rst`).
 - Surviving mutants that no port shows are explained in `runs/mutants.rst`.
 
 The project's own checks, each with a self-test that breaks its input and sees it fail:
-`scripts/check_floorplan.py` (floorplan, scan and SLVT targets of both levels; both pass, top 12's placement),
-`scripts/four_state/run.py` (no control output unknown after reset; both levels pass),
-`scripts/scan_shift/scan_shift.py` (every chain shifts; the lane's ECO netlist and top 12's
-pass, `runs/scan_shift.rst`), `scripts/flat_timing/flat_timing.py` (flat timing and clock skew across
-the lane boundary; fails on top 11, `runs/flat_timing.rst`), `scripts/macro_power.py` (each
-SRAM's power against its figure; passes) and `scripts/eco_count.py` (instances an ECO touches,
-held to 4%).
+`scripts/check_floorplan.py` (floorplan, scan and SLVT targets; passes on the final databases of
+both levels and revisions), `scripts/four_state/run.py` (no control output unknown after reset;
+both levels pass on the RTL), `scripts/scan_shift/scan_shift.py` (every chain shifts; passes on
+the lane's 930 ps netlist and top 14's, SCAN897_STATUS, `runs/scan_shift.rst`),
+`scripts/flat_timing/flat_timing.py` (flat timing and clock skew across the lane boundary;
+fails, `runs/flat_timing.rst`), `scripts/macro_power.py` (each SRAM's power against its figure;
+passes on both lane revisions) and `scripts/eco_count.py` (instances an ECO touches, per round
+and in total, held to 4%; passes at both levels).
 
 ## Layout of the repository
 
@@ -119,8 +122,9 @@ holds it to the floorplan, scan and SLVT targets (with its self-test on broken c
 database); and the top's synthesis with the lane as a black box and `signoff run --early` on
 that netlist. The top's early run then judges no path into the lanes, since it has no lane
 Liberty view. `make ci` from a fresh clone of commit `99560bf`, with an empty HOME, passed all 8
-steps in 1,145 s (19.1 minutes) while other runs loaded the machine. The longest branch is the
-lane's global placement (526 s).
+steps in 1,145 s (19.1 minutes) while other runs loaded the machine, and the project's CI run of
+commit `2f47a07` passed in 505 s. The longest branch is the lane's global placement (526 s on
+the loaded machine).
 
 Other targets:
 
@@ -136,6 +140,7 @@ Other targets:
 | `make lane-eco897`, `make top-eco897` | the 897 ps revision's ECO rounds from each level's 930 ps result |
 | `make handoff` | netlist, SDC per mode, GDS, SPEF per corner, LEF and Liberty per corner of each level and revision, under `build/handoff/` |
 | `make flat-timing`, `make macro-power` | flat timing across the levels, and the SRAMs' power against their figures |
+| `make eco-count-lane`, `make eco-count-top` | instances that each 897 ps round and the whole ECO touch, against 4% of the base |
 | `make signoff` | both levels to GDS, both whole sign-off runs and the own checks, timed (hours; not yet run from a clean checkout) |
 
 `build/` holds every result and may be a link to a cache folder; `make` rebuilds everything
