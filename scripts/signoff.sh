@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS, runs the whole sign-off of each level and the project's own checks,
-# and prints the time of every step and of the whole run.
+# Builds both levels to GDS for both revisions, runs the whole sign-off of each level and
+# revision and the project's own checks, and prints the time of every step and of the whole run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -56,6 +56,24 @@ step scan-shift $MAKE_QUIET scan-shift SCAN_SHIFT_STAGE=6_final \
   SCAN_SHIFT_LANE_RUN=build/lane/results/asap7/lane/eco \
   SCAN_SHIFT_TOP_RUN=build/silverfish/results/asap7/silverfish/eco
 step flat-timing $MAKE_QUIET flat-timing
+
+# ECO REVISION
+# The 897 ps rounds start from each level's 930 ps result, the lane first.
+step lane-eco897 $MAKE_QUIET lane-eco897 LANE_CORES=8
+step lane-eco897-abstract $MAKE_QUIET lane-eco897-abstract LANE_CORES=8
+step lane-eco-signoff signoff run signoff/lane-eco.toml -j 8
+step eco-count-lane $MAKE_QUIET eco-count-lane
+step top-eco897 $MAKE_QUIET top-eco897 TOP_CORES=8
+step top-eco-signoff signoff run signoff/silverfish-eco.toml -j 8
+step eco-count-top $MAKE_QUIET eco-count-top
+step floorplan-check-eco897 openroad -python -exit scripts/check_floorplan.py silverfish \
+  build/silverfish/results/asap7/silverfish/eco897/6_final.odb flow/silverfish/config.mk
+step scan-shift-eco897 $MAKE_QUIET scan-shift SCAN_SHIFT_STAGE=6_final \
+  SCAN_SHIFT_LANE_RUN=build/lane/results/asap7/lane/eco897 \
+  SCAN_SHIFT_TOP_RUN=build/silverfish/results/asap7/silverfish/eco897
+step flat-timing-eco897 $MAKE_QUIET flat-timing FLAT_TIMING_PERIOD=897 \
+  FLAT_TIMING_LANE_RUN=build/lane/results/asap7/lane/eco897 \
+  FLAT_TIMING_TOP_RUN=build/silverfish/results/asap7/silverfish/eco897
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
