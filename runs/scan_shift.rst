@@ -75,5 +75,10 @@ and on the 897 ps lane (``SCAN_SHIFT_LANE_RUN=build/lane/results/asap7/lane/eco8
 
     scan shift lane at 6_final: PASS (58 s)
 
+and on the top after its 897 ps rounds with that lane
+(``SCAN_SHIFT_TOP_RUN=build/silverfish/results/asap7/silverfish/eco897``)::
+
+    scan shift top at 6_final: PASS (1091 s)
+
 The clock balance's delay stages and the 897 ps rounds left every chain and its order as they
 were.

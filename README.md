@@ -12,7 +12,7 @@ a timing ECO on the frozen netlist takes it to 897 ps (1.115 GHz) for the next s
 
 **Status: signed off level by level, not released.** Each level gives SIGNOFF PASS in a whole
 `signoff run` at 930 ps (lane 4 ECO, top 14) and at 897 ps (`lane-eco`, `silverfish-eco`:
-TOP897_STATUS). Flat timing across the lane boundary, which the project's own script judges,
+top 14 after its 897 ps rounds). Flat timing across the lane boundary, which the project's own script judges,
 still fails: the top's return registers behind three clock gates are clocked up to 90 ps after
 the lanes' output registers. `make signoff` has not run from a clean checkout, so the figures
 below come from stage-by-stage runs, each named with its commit, and no release has been cut.
@@ -28,15 +28,15 @@ Every miss stands in `signoff/pending` with its figure. The RTL is frozen at `45
 | lane power on the power run, TT | | 45.6 mW | 46.5 mW |
 | lane DRC, LVS, routing | no class beyond a stock block's | pass | pass |
 | macro power (256x64 and 256x128: 2.5 mW, smaller: 1.5 mW) | each figure once | 19.656 mW | 19.656 mW |
-| top setup and hold, routed, SS/TT/FF, both modes | 0 ps | +3.1 ps, +3.4 ps | TOP897_SLACK |
-| top slew, capacitance | 320 ps, cells' limits | pass | TOP897_ELEC |
-| top clock-pin slew at TT, port-register skew | 60 ps, 46.5 ps | pass | TOP897_CLOCKS |
-| top static IR drop, lanes' power included | 1.7% per rail | 1.38% (9.65 mV, 374.6 mW) | TOP897_IR |
-| top DRC, LVS, routing, levels | no class beyond a stock block's | pass | TOP897_DRC |
+| top setup and hold, routed, SS/TT/FF, both modes | 0 ps | +3.1 ps, +3.4 ps | +4.1 ps, +1.6 ps |
+| top slew, capacitance | 320 ps, cells' limits | pass | pass |
+| top clock-pin slew at TT, port-register skew | 60 ps, 46.5 ps | pass | pass |
+| top static IR drop, lanes' power included | 1.7% per rail | 1.38% (9.65 mV, 374.6 mW) | 1.43% (9.99 mV, 382.4 mW) |
+| top DRC, LVS, routing, levels | no class beyond a stock block's | pass | pass |
 | instances an ECO touches | at most 4% per level | | lane 34 (0.07%), top 106 (0.71%) |
-| flat timing across the lane boundary | 0 ps | FLAT930_SLACK | FLAT897_SLACK |
-| skew from steering to the lanes' port registers | 5% of the period | FLAT930_STEER | FLAT897_STEER |
-| skew from the lanes' outputs to the top's registers | 5% of the period | FLAT930_RETURN | FLAT897_RETURN |
+| flat timing across the lane boundary | 0 ps | -33.8 ps setup, -12.0 ps hold (SS) | FLAT897_SLACK |
+| skew from steering to the lanes' port registers | 5% of the period | 44.6 ps at SS, 38.5 ps at FF (46.5 ps) | FLAT897_STEER |
+| skew from the lanes' outputs to the top's registers | 5% of the period | 104.9 ps at SS, 76.8 ps at FF (46.5 ps) | FLAT897_RETURN |
 | channels between lanes | at most 12 um | 11.88 um central, 11.99 um between columns | frozen |
 | lane outline (frozen) | 23,000 um2 | 145.152 x 158.220 um (22,966 um2) | frozen |
 | top outline | 226,000 um2 | 671.814 x 335.880 um (225,650 um2) | frozen |
@@ -49,7 +49,7 @@ The runs behind the columns:
 | column | lane | top |
 |---|---|---|
 | base, 930 ps | lane 4 ECO: rounds and sign-off at `cd44f1b`, `runs/lane_route.rst` | top 14: tree at `8efeb53`, ECO rounds at `c487c6c`, sign-off recorded in `318b26a`, `runs/silverfish_route.rst` |
-| ECO revision, 897 ps | rounds at `18c6d48`, sign-off recorded in `4e0d44f`, `runs/eco.rst` | rounds at `6bb4e74`, TOP897_RECORD, `runs/eco.rst` |
+| ECO revision, 897 ps | rounds at `18c6d48`, sign-off recorded in `4e0d44f`, `runs/eco.rst` | rounds at `6bb4e74`, sign-off recorded in `99cf82a`, `runs/eco.rst` |
 | flat timing | `make flat-timing` on both ECO results, `runs/flat_timing.rst` | |
 
 The lane's 930 ps rounds ran on the round script of `cd44f1b`. The script has since gained
@@ -81,7 +81,7 @@ The project's own checks, each with a self-test that breaks its input and sees i
 `scripts/check_floorplan.py` (floorplan, scan and SLVT targets; passes on the final databases of
 both levels and revisions), `scripts/four_state/run.py` (no control output unknown after reset;
 both levels pass on the RTL), `scripts/scan_shift/scan_shift.py` (every chain shifts; passes on
-the lane's 930 ps netlist and top 14's, SCAN897_STATUS, `runs/scan_shift.rst`),
+the lane's 930 ps netlist and top 14's, and on both netlists of the 897 ps revision, `runs/scan_shift.rst`),
 `scripts/flat_timing/flat_timing.py` (flat timing and clock skew across the lane boundary;
 fails, `runs/flat_timing.rst`), `scripts/macro_power.py` (each SRAM's power against its figure;
 passes on both lane revisions) and `scripts/eco_count.py` (instances an ECO touches, per round
