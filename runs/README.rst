@@ -191,3 +191,33 @@ run.
      - running
      - 225,650 die
      - ``silverfish_route.rst``
+   * - top 14
+     - 8efeb53, c487c6c
+     - GDS, clock balance and three ECO rounds, sign-off PASS
+     - -14.0 (before ECO), +3.1
+     - 0
+     - +3.4 (FF)
+     - 0
+     - pass
+     - 225,650 die
+     - ``silverfish_route.rst``
+   * - lane 4 ECO 897
+     - 18c6d48
+     - three ECO rounds at 897 ps, sign-off PASS (lane-eco)
+     - -27.0 before, +2.2 (897 ps)
+     - 0
+     - +1.4
+     - 0
+     - pass
+     - 22,966 die
+     - ``eco.rst``
+   * - top 14 ECO 897
+     - 6bb4e74
+     - three ECO rounds at 897 ps, sign-off PASS (silverfish-eco)
+     - -28.8 before, +4.1 (897 ps)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - pass
+     - 225,650 die
+     - ``eco.rst``

@@ -388,3 +388,26 @@ The endpoint left under target in round 3 is the input path ``scan_in[33]`` to
 ``u_readout.u_fifo.rd_data[51]`` at +2.3 ps, which no delay cell could take without breaking
 its setup. Round 3's figures differ from round 2's after-figures because the constraints are
 read again at the start of each round, and with them the input reference register.
+
+Sign-off of the revision
+------------------------
+
+``signoff run signoff/lane-eco.toml -j 6 --record`` on the 897 ps lane gave SIGNOFF PASS (29
+checks; levels does not apply to the lane): setup +2.2 ps at SS, hold +1.4 ps at FF, IR 0.67%,
+46.5 mW, DRC, LVS, equivalence, frozen and the benches passing. ``signoff run
+signoff/silverfish-eco.toml -j 6 --record`` on the top then gave SIGNOFF PASS (30 checks): setup
++4.1 ps at SS, hold +1.6 ps at FF, IR 1.43% (9.99 mV at 382.4 mW) against the top's share of
+1.7%, clocks, electrical, DRC (3,345 s), LVS, levels and frozen passing. Both runs' figures are
+in ``runs/signoff.csv``. The floorplan and SLVT check passes on both levels' 897 ps databases
+(SLVT 0.3% of the lane's cells, 2.3% of the top's), and scan shift passes on both netlists
+(``runs/scan_shift.rst``).
+
+What was not done
+-----------------
+
+- ``make signoff`` has not built the revision from a clean checkout, and ``signoff run
+  --release`` has not run on either level or revision.
+- Flat timing at 897 ps is in ``runs/flat_timing.rst``. Flat timing fails at 930 ps already,
+  on the return registers' clock (see there), and the 897 ps rounds leave the clock tree as it
+  is.
+- The top's 897 ps rounds were run once, with three rounds of four used.
