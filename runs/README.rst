@@ -183,12 +183,12 @@ run.
      - ``silverfish_route.rst``
    * - top 13
      - 776d1c4
-     - GDS, three ECO rounds, sign-off (DRC running)
+     - GDS, three ECO rounds, sign-off (DRC not finished)
      - -39.2 (flow), pass after ECO
      - -167 (flow), 0 after ECO
      - -3.77 (FF) after ECO
      - 0
-     - running
+     - not finished
      - 225,650 die
      - ``silverfish_route.rst``
    * - top 14
