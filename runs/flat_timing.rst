@@ -281,3 +281,20 @@ stages behind the gate's other leaves. The first ECO round's clock balance measu
 registers as one group, whose mean was early, and gave ``g_return[4]`` a further stage. The fix
 lies at the tree builder (leaf clusters small enough that no pin needs a buffer of its own), and
 needs a new top.
+
+At 897 ps
+~~~~~~~~~
+
+``make flat-timing FLAT_TIMING_PERIOD=897`` on both 897 ps databases
+(``build/flat_timing/6_final_897ps``)::
+
+    slow func at 897 ps: setup -32.35 ps, hold -11.52 ps, TNS -2236.35 ps, crossing setup -32.35 ps
+      (u_ingest.beat_data[1]$_DFF_P_ -> u_lane3/vin_data_port_q[1]$_DFF_P_), crossing hold -11.52 ps
+      (u_lane2/u_config/cfg_rdata[21]$_SDFF_PN0_ -> u_config_bus.g_return[2].rdata_q[21]$_DFF_P_),
+      clk skew 109.92 ps, steering skew 44.59 ps and return skew 104.77 ps of 44.85 ps
+    fast func at 897 ps: setup 118.61 ps, hold -6.02 ps, return skew 76.69 ps of 44.85 ps
+
+The 897 ps rounds made the crossing setup 1.5 ps better than at 930 ps on the same clock tree.
+Steering skew stays under 5% of the shorter period by 0.26 ps, and the return skew misses as at
+930 ps, for the same cause. The self-test (``make flat-timing-selftest``) ran on ``ea52983``
+and passed: each broken input failed the check.

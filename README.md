@@ -34,9 +34,9 @@ Every miss stands in `signoff/pending` with its figure. The RTL is frozen at `45
 | top static IR drop, lanes' power included | 1.7% per rail | 1.38% (9.65 mV, 374.6 mW) | 1.43% (9.99 mV, 382.4 mW) |
 | top DRC, LVS, routing, levels | no class beyond a stock block's | pass | pass |
 | instances an ECO touches | at most 4% per level | | lane 34 (0.07%), top 106 (0.71%) |
-| flat timing across the lane boundary | 0 ps | -33.8 ps setup, -12.0 ps hold (SS) | FLAT897_SLACK |
-| skew from steering to the lanes' port registers | 5% of the period | 44.6 ps at SS, 38.5 ps at FF (46.5 ps) | FLAT897_STEER |
-| skew from the lanes' outputs to the top's registers | 5% of the period | 104.9 ps at SS, 76.8 ps at FF (46.5 ps) | FLAT897_RETURN |
+| flat timing across the lane boundary | 0 ps | -33.8 ps setup, -12.0 ps hold (SS) | -32.4 ps setup, -11.5 ps hold (SS) |
+| skew from steering to the lanes' port registers | 5% of the period | 44.6 ps at SS, 38.5 ps at FF (46.5 ps) | 44.6 ps at SS, 38.4 ps at FF (44.85 ps) |
+| skew from the lanes' outputs to the top's registers | 5% of the period | 104.9 ps at SS, 76.8 ps at FF (46.5 ps) | 104.8 ps at SS, 76.7 ps at FF (44.85 ps) |
 | channels between lanes | at most 12 um | 11.88 um central, 11.99 um between columns | frozen |
 | lane outline (frozen) | 23,000 um2 | 145.152 x 158.220 um (22,966 um2) | frozen |
 | top outline | 226,000 um2 | 671.814 x 335.880 um (225,650 um2) | frozen |
