@@ -11,9 +11,9 @@ a timing ECO on the frozen netlist takes it to 897 ps (1.115 GHz) for the next s
 ![routed lane, the hardened block of which the top holds eight](runs/lane_route.png)
 
 **Status: signed off level by level, not released.** Each level gives SIGNOFF PASS in a whole
-`signoff run` at 930 ps (lane 4 ECO, top 14) and at 897 ps (`lane-eco`, `silverfish-eco`:
-top 14 after its 897 ps rounds). Flat timing across the lane boundary, which the project's own script judges,
-still fails: the top's return registers behind three clock gates are clocked up to 90 ps after
+`signoff run` at 930 ps (the lane and top 14 after their ECO rounds) and at 897 ps (`lane-eco`
+and `silverfish-eco`, the 897 ps rounds on those results). Flat timing across the lane
+boundary, which the project's own script judges, still fails: the top's return registers behind three clock gates are clocked up to 90 ps after
 the lanes' output registers. `make signoff` has not run from a clean checkout, so the figures
 below come from stage-by-stage runs, each named with its commit, and no release has been cut.
 Every miss stands in `signoff/pending` with its figure. The RTL is frozen at `45382d9`.
