@@ -309,3 +309,15 @@ verdict           OPEN          PASS
 four-state``.
 
 This is the lane of record. Its figures are in ``runs/signoff.csv``.
+
+Lane 4 ECO on the later round script
+------------------------------------
+
+The round script gained settings after ``cd44f1b`` (``ECO_SDC``, ``ECO_ISOLATE_FANOUT``,
+``ECO_ROUND1_TCL``) that the lane's 930 ps rounds do not set, and ORFS now runs it through
+``flow/common/eco_round.tcl``. The recipe of ``make lane-eco`` was run at ``f0647df`` into a
+scratch variant (``build/lane/results/asap7/lane/eco_check``). Its rounds read as before
+(-0.3 ps, then +1.3 ps and +2.9 ps at SS, 66 and 5 cells, round 3 with targets met), and
+``scripts/eco_count.py`` found no instance added, removed, resized, swapped or moved between the
+two second-round databases. Their SPEF files differ only in the header's date. The final report
+and GDS of the scratch variant were not made.

@@ -54,8 +54,9 @@ The runs behind the columns:
 
 The lane's 930 ps rounds ran on the round script of `cd44f1b`. The script has since gained
 settings (constraints read again, load isolation, a first round of the level's own edits) that
-the lane's 930 ps rounds do not set, and a driver that sources it; `make lane-eco` has not been
-run again on that script. Paths through the SRAMs rest on their typical-only views, so slack on
+the lane's 930 ps rounds do not set, and a driver that sources it. The same three rounds run
+again on the committed script, into a scratch variant, gave the same rounds, the same cells and
+the same SPEF (`runs/lane_route.rst`). Paths through the SRAMs rest on their typical-only views, so slack on
 those paths and the SRAMs' power are estimates.
 
 What is open:
