@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, and each fault was
 shown by a concrete failing case. A second review covered the design as it was then fixed. Every
 finding was accepted and fixed, and no requirement was eased. Rows R1 to R9 come from the first
-review and rows S1 to S5 from the second.
+review and rows S1 to S5 from the second. Rows T1 to T5 come from a third review, of the change to
+the top's floorplan and clocking that fences each configuration return gate with its registers.
+That review got only the requirements and the two changed sections of the specification.
 
 The first review also recomputed and found sound the table word widths, the memory capacities,
 the phasor recursion and its step counts for P = 3 to 6, the throughput at P = 3 and P = 4, the
@@ -137,3 +139,46 @@ marked as not run.
        ``pslverr``.
      - ``+test=apb``
      - passes in the sign-off bench
+   * - T1
+     - The credit register is clocked at the lanes' latency, and with the 65% output delay its
+       latency, clock-to-Q and wire must fit in 295.5 ps at 930 ps. At the plan's trunk rate the
+       register's clock alone takes about 314 ps, so ``ing_credit`` misses setup.
+     - high, ingest link fails
+     - None. The case rests on the plan's trunk estimate, and the built tree reaches the west
+       strip earlier. Sign-off times ``ing_credit`` against its budget at both periods.
+     - sign-off port timing (``setup`` and ``clocks``) at 930 and 897 ps
+     - TBD
+   * - T2
+     - The tree is frozen after base sign-off. A base tree whose lane-edge skew is 45 to 46.5 ps
+       passes at 930 ps and fails the 44.85 ps limit at 897 ps, which no ECO round can change.
+     - high, the 897 ps revision cannot sign off
+     - The tree is judged against 44.85 ps at both corners from the tree stage on, with margin
+       left for routing.
+     - flat timing skew by lane at the tree stage and on both routed revisions
+     - TBD
+   * - T3
+     - The first ECO round adds clock delay stages, and the clock tree is frozen for ECO rounds.
+     - medium, ECO not acceptable
+     - None. The 930 ps rounds are part of the base build and run before base sign-off. The
+       897 ps rounds leave the tree as it is, and the ECO revision's sign-off holds the tree to
+       the base in its frozen table.
+     - ``signoff run signoff/silverfish-eco.toml`` (frozen check)
+     - TBD
+   * - T4
+     - A fence admits only its own cells. The tree builder's buffers for a gate's 33 sinks, and
+       any hold buffers on the short read-data nets, must stand outside the box, so those nets
+       leave the box and come back.
+     - low, extra wire
+     - None. The box is small, so the buffers stand within a few microns of it. The tree stage's
+       clock report compares the return gates' chains stage for stage, and hold is repaired and
+       signed off as for any other path.
+     - tree stage clock report, flat timing hold at FF
+     - TBD
+   * - T5
+     - The channel holds 44 rows. Two boxes of 10 rows against the lane edges leave 24 rows
+       between them, not 20, unless the boxes stand off the lane edge.
+     - low, plan and script disagree
+     - The plan now states that each box starts outside the lane's 2-row halo, which leaves 20
+       rows between the boxes.
+     - ``make top-check-floorplan``, the floorplan log's box coordinates
+     - TBD

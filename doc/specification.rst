@@ -358,6 +358,13 @@ south-west corner:
      - x 581 to 596
      - readout unit, output FIFO and ``rd_*`` registers
 
+Each lane's configuration return gate and its 33 registers are fenced into a box in the central
+channel against the lane's ``cfg_*`` pins, on the lane's side of the channel axis, just outside
+the lane's halo of two rows (0.54 um): ten rows (2.7 um) high, as wide as the cells need at 50% fill (12.3 um2 of cells, so about 9.1 um),
+and centred on the lane's ``cfg_rdata`` pins. The boxes of lanes c and c + 4 stand one above the
+other with 20 rows of the channel between them. ``flow/silverfish/floorplan.py`` finds each gate
+and the registers on its gated clock by query and writes the fences.
+
 The outline follows from the lane. With lane width w and height h, the width is 4w + 3 x 12 +
 25 + 15 and the height 2h + 12. The top stays 2:1 when h = w + 13. The lane of about 130 x 143
 um gives 596 x 298 um. The floorplan script rescales both from the lane's measured area and keeps
@@ -409,13 +416,40 @@ floorplan script stops if the netlist would fill the frozen core beyond 57%.
 Clocking
 --------
 
-At the top, ``clk`` runs from its west pin along the central channel to the channel centre, and
-from there a balanced tree reaches the four column taps and both strips. A trunk fed from the
-west would leave the east strip about 250 ps late against the port-register skew limit (5% of the
-period or 30 ps), and would push the credit return from ``u_lane3`` past 1,000 ps. Every top sink
-therefore has one latency target, the latest lane tap plus the lane's insertion delay. The west
-and east port registers and the lane registers agree within that limit. The tree is the same for
-both revisions.
+At the top, ``clk`` runs from its west pin along the central channel's axis to the channel
+centre. There the root splits into two sides, each behind a buffer of its own so that delay can
+go ahead of either after the tree is built:
+
+- the lanes, through one buffer per half of the die to one tap per lane column, which clocks the
+  column's two lanes
+- the top's registers, through one branch buffer per column to leaf buffers. Each leaf collects
+  the sinks of a 48 um slice of the die in one of three bands (south edge, channel, north edge)
+  and sits at their centre. A leaf drives its clock gates directly and its other registers through
+  a second buffer, and the tree builder builds the small trees below both and below every gate.
+
+A trunk fed from the west would leave the east strip about 250 ps late against the port-register
+skew limit (5% of the period), and would push the credit return from ``u_lane3`` past 1,000 ps.
+Every top sink therefore has one latency target, the mean arrival at the lane taps plus the lane's
+mean register insertion, which the lane's abstract stage writes beside each timing view. After the
+tree, delay stages of the lane's own tree cell tune both corners to it. A leaf's free registers
+first meet the latest of its gates, each other gate then meets them, every leaf meets the target,
+and last the top as a whole meets the lanes. The first ECO round measures the same groups on the
+extracted wires and adds stages ahead of the early ones. The 897 ps revision keeps the tree.
+
+The skew that counts at the lane edge is that between registers on one crossing path: in each
+direction and for each lane, the spread of the top registers and the lane's port registers that
+exchange data. It must stay within 5% of the period (46.5 ps at 930 ps, 44.85 ps at 897 ps) at
+SS and FF. Only flat timing sees it, because the lanes' views fold the lane's tree into their
+arcs.
+
+The lanes answer configuration reads into eight return gates (``u_config_bus.g_return[l]``), each
+a clock gate with 33 registers. Each gate and its registers are fenced into one box in the
+channel at its lane's ``cfg_rdata`` pins (see Floorplan), so that the gate's tree is as short as
+that of any other gate and needs no slew buffer. Placed freely, the 33 registers spread along
+118 um of the channel, and the buffers that the tree stage added for their clock-pin slew put
+them up to 85 ps behind the lane's own registers at SS. The read data has over 200 ps of setup
+slack at SS, so its wires from the pins to the boxes are not critical, and each box stays in the
+channel band of its leaf.
 
 Inside the lane one tree runs from the ``clk`` pin at the middle of the port edge. The SRAM clock
 pins are on the register tree, behind their clock gates, and are balanced with the registers.
@@ -423,7 +457,7 @@ pins are on the register tree, behind their clock gates, and are balanced with t
 
 Every clock gate is a ``clock_gate`` wrapper around an ICG cell whose test enable is ``scan_en``.
 Besides the SRAM clocks, register banks with a clear enable (the power pipeline, the result chain,
-configuration staging) may be gated.
+configuration staging, the lanes' read data) may be gated.
 
 Power grid
 ----------

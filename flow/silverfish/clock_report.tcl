@@ -50,6 +50,7 @@ proc column_of {x} {
 }
 
 set groups {}
+set return_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lane" *] -filter "name == clk"] {
   set value [latency $pin]
   dict lappend groups "lanes" [expr {$value + $insertion}]
@@ -89,7 +90,49 @@ foreach pin [::sta::all_registers -clock_pins] {
   if {[string match u_credit.ing_credit* $name]} {
     dict lappend groups "credit register" $value
   }
+  if {[regexp {^u_config_bus\.g_return\\?\[(\d)\\?\]\.} $name -> gate]} {
+    dict lappend groups "return gate $gate" $value
+    dict lappend return_pins $gate $iterm
+  }
   dict lappend groups "net [[$iterm getNet] getName]" $value
+}
+
+# RETURN GATE STAGES
+# The cells between each return gate and its registers, with how many registers each chain
+# clocks, so that the gates' trees can be compared stage for stage.
+proc clock_chain {iterm} {
+  set chain {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set chain [linsert $chain 0 [regsub {_ASAP7_75t_\w+$} $master ""]]
+    if {[string match ICG* $master]} {
+      break
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return [join $chain " > "]
+}
+set return_stages {}
+dict for {gate iterms} $return_pins {
+  set chains {}
+  foreach iterm $iterms {
+    dict incr chains [clock_chain $iterm]
+  }
+  dict for {chain count} $chains {
+    lappend return_stages [format "return gate %s: %2d registers behind %s" $gate $count $chain]
+  }
 }
 
 # REPORT
@@ -111,5 +154,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "clock buffers: $buffers"
+puts $report [join [lsort $return_stages] "\n"]
 close $report
 puts [read [open $::env(REPORTS_DIR)/clock_$stage.$corner.rpt]]

@@ -3,6 +3,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 # PLAN (microns)
@@ -307,6 +308,68 @@ def place_pins(design, block, layout):
         sys.exit(f"floorplan: pins left unplaced: {' '.join(unplaced)}")
 
 
+# RETURN GATES
+# Each lane's read-data gate and its 33 registers are fenced into one box in the channel at the
+# lane's configuration pins, so that the gate's tree reaches every register alike. Placed freely,
+# they spread along 118 um of the channel, and the clock-pin slew buffers that the tree stage
+# then added put them up to 85 ps behind the lane's own registers. The read data has over 200 ps
+# of setup slack at SS, so its wires from the pins can take any length.
+RETURN_GATE = re.compile(r"^u_config_bus\.g_return\\?\[(\d)\\?\]\.u_gate\.u_icg$")
+RETURN_REGISTERS = 33
+RETURN_ROWS = 10
+RETURN_FILL = 0.5
+
+
+def group_return_gates(block, layout):
+    dbu = block.getDbUnitsPerMicron()
+    lanes = find_lanes(block)
+    gates = {}
+    for inst in block.getInsts():
+        match = RETURN_GATE.match(inst.getName())
+        if match:
+            gates[int(match.group(1))] = inst
+    if sorted(gates) != list(range(8)):
+        sys.exit(f"floorplan: expected eight return gates, found {sorted(gates)}")
+
+    for index, gate in sorted(gates.items()):
+        prefix = gate.getName()[:-len(".u_gate.u_icg")]
+        clock = gate.findITerm("GCLK").getNet()
+        registers = [iterm.getInst() for iterm in clock.getITerms() if iterm.isInputSignal()]
+        strays = [inst.getName() for inst in registers if not inst.getName().startswith(prefix + ".")]
+        if len(registers) != RETURN_REGISTERS or strays:
+            sys.exit(f"floorplan: {gate.getName()} clocks {len(registers)} registers, "
+                     f"{strays[:2]} outside its group")
+        members = [gate] + registers
+
+        # The box sits on the lane's channel edge, centred on its read-data pins.
+        lane = lanes[index]
+        pins = [lane.findITerm(f"cfg_rdata[{bit}]") for bit in range(32)] + [lane.findITerm("cfg_error")]
+        centre = sum((pin.getBBox().xMin() + pin.getBBox().xMax()) / 2 for pin in pins) / len(pins) / dbu
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members) / dbu ** 2
+        height = RETURN_ROWS * ROW_HEIGHT
+        width = snap_up(area / RETURN_FILL / height, SITE_WIDTH)
+        x0 = snap_down(centre - width / 2, SITE_WIDTH)
+        box = lane.getBBox()
+        if index < 4:
+            y0 = box.yMax() / dbu + LANE_HALO_Y
+        else:
+            y0 = box.yMin() / dbu - LANE_HALO_Y - height
+        channel_low, channel_high = layout["channel"]
+        if y0 < channel_low + LANE_HALO_Y - 1e-6 or y0 + height > channel_high - LANE_HALO_Y + 1e-6:
+            sys.exit(f"floorplan: return box {index} leaves the channel")
+
+        region = odb.dbRegion_create(block, f"return_{index}")
+        region.setRegionType("EXCLUSIVE")
+        odb.dbBox_create(region, int(round(x0 * dbu)), int(round(y0 * dbu)),
+                         int(round((x0 + width) * dbu)), int(round((y0 + height) * dbu)))
+        group = odb.dbGroup_create(region, f"return_{index}")
+        for inst in members:
+            region.addInst(inst)
+            group.addInst(inst)
+        print(f"floorplan: {prefix} and {len(registers)} registers fenced at "
+              f"{x0:.3f} {y0:.3f} um, {width:.3f} x {height:.3f} um ({area:.1f} um2 of cells)")
+
+
 def write_bump_grid(layout, path):
     core = layout["core"]
     first_x, _ = bumps(core)
@@ -332,6 +395,7 @@ def place(db_path, out_path, bump_path):
     scan_script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common", "scan.tcl")
     design.evalTclString(f"source {{{scan_script}}}")
     design.evalTclString("scan_swap_flops scan_en")
+    group_return_gates(block, layout)
     write_bump_grid(layout, bump_path)
     report(layout)
     design.evalTclString(f"write_db {{{out_path}}}")

@@ -34,11 +34,15 @@ CROSSINGS = ("top_to_lane", "lane_to_top")
 REVIEW_PATHS = ("steer_to_u_lane3", "u_lane3_to_credit", "steer_to_u_lane7", "u_lane7_to_credit")
 
 # Clock groups of the session script. Skew across the lane edge is held to the port-register
-# share of the period, and the other groups are reported only.
+# share of the period lane by lane, over the registers on one lane's crossing paths in each
+# direction. Across all lanes a pair can share no path, so those groups and the rest are
+# reported only.
 LANES = tuple(f"u_lane{number}" for number in range(8))
 CLOCK_GROUPS = ("top", "lanes", "all")
 SKEW_GROUPS = ("steer_to_lanes", "lanes_to_top")
-LANE_SKEW_GROUPS = tuple(f"steer_to_{lane}" for lane in LANES) + tuple(f"{lane}_to_top" for lane in LANES)
+STEER_GROUPS = tuple(f"steer_to_{lane}" for lane in LANES)
+RETURN_GROUPS = tuple(f"{lane}_to_top" for lane in LANES)
+LANE_SKEW_GROUPS = STEER_GROUPS + RETURN_GROUPS
 SKEW_SHARE = 0.05
 
 PASS = 0
@@ -161,7 +165,8 @@ def dry_run_note(args, inputs):
 
 
 # SESSIONS
-def run_session(args, inputs, liberty, corner, mode, threads, work):
+def run_session(args, inputs, liberty, corner, mode, threads, work, script_name="flat_timing.tcl",
+                extra=None):
     reports = work / f"{corner}_{mode}"
     shutil.rmtree(reports, ignore_errors=True)
     reports.mkdir(parents=True)
@@ -179,10 +184,11 @@ def run_session(args, inputs, liberty, corner, mode, threads, work):
         FLAT_TOP_SPEF=str(inputs["top parasitics"] or ""),
         FLAT_PERIOD="" if args.period is None else f"{args.period:g}",
         FLAT_UNBUILT_TOP_CLOCK="1" if unbuilt else "0",
+        **(extra or {}),
     )
     # sta reads its script line by line as it runs, so each session runs its own copy.
-    script = reports / "flat_timing.tcl"
-    shutil.copyfile(HERE / "flat_timing.tcl", script)
+    script = reports / script_name
+    shutil.copyfile(HERE / script_name, script)
     command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(script)]
     log = reports / "sta.log"
     timed_out = threading.Event()
@@ -395,7 +401,7 @@ def judge_clock(path, period):
     limit = SKEW_SHARE * period
     misses = [f"{name} skew {groups[name]['skew']:.2f} ps over {limit:.2f} ps "
               f"({groups[name]['skew_last']} after {groups[name]['skew_first']})"
-              for name in SKEW_GROUPS if groups[name]["skew"] > limit]
+              for name in LANE_SKEW_GROUPS if groups[name]["skew"] > limit]
     return groups, limit, misses, unclocked
 
 
@@ -462,6 +468,11 @@ def path_text(path):
     return f"{path['slack']:.2f} ps ({path['start']} -> {path['end']})"
 
 
+def worst_skew(clock, names):
+    name = max(names, key=lambda item: clock[item]["skew"])
+    return f"{clock[name]['skew']:.2f} ps ({name})"
+
+
 def summary_line(result, note):
     clock = result["clock"]
     line = (f"{result['corner']} {result['mode']} at {result['period']:g} ps: "
@@ -469,8 +480,8 @@ def summary_line(result, note):
             f"hold {result['overall.min']['slack']:.2f} ps, TNS {result['tns']:.2f} ps, "
             f"crossing setup {path_text(result['crossing.max'])}, "
             f"crossing hold {path_text(result['crossing.min'])}, "
-            f"clk skew {clock['all']['skew']:.2f} ps, steering skew {clock['steer_to_lanes']['skew']:.2f} ps "
-            f"and return skew {clock['lanes_to_top']['skew']:.2f} ps of {result['skew_limit']:.2f} ps, "
+            f"clk skew {clock['all']['skew']:.2f} ps, steering skew {worst_skew(clock, STEER_GROUPS)} "
+            f"and return skew {worst_skew(clock, RETURN_GROUPS)} of {result['skew_limit']:.2f} ps, "
             f"{len(result['untimed'])} untimed sinks, {result['held_open']} clock gates held open, "
             f"{result['seconds'] / 60:.1f} min, {result['memory_gb']:.1f} GB")
     notes = result["setup_findings"] + ([note] if note else [])
@@ -489,15 +500,15 @@ def clock_lines(result):
                      + (f", {group['other']} not on clk" if group["other"] else ""))
     for name in SKEW_GROUPS:
         group = clock[name]
-        mark = "" if group["skew"] <= result["skew_limit"] else ", OVER"
-        lines.append(f"  {session} {name} skew: {group['skew']:.2f} ps of {result['skew_limit']:.2f} ps{mark}, "
+        lines.append(f"  {session} {name} skew, all lanes (not judged): {group['skew']:.2f} ps, "
                      f"{group['launch']} launching and {group['capture']} capturing registers "
                      f"({group['skew_last']} after {group['skew_first']})"
                      + (f", {group['other']} not on clk" if group["other"] else ""))
-    for direction, names in (("steering", LANE_SKEW_GROUPS[:len(LANES)]),
-                             ("return", LANE_SKEW_GROUPS[len(LANES):])):
-        figures = ", ".join(f"{lane} {clock[name]['skew']:.1f}" for lane, name in zip(LANES, names))
-        lines.append(f"  {session} {direction} skew by lane (ps): {figures}")
+    for direction, names in (("steering", STEER_GROUPS), ("return", RETURN_GROUPS)):
+        figures = ", ".join(f"{lane} {clock[name]['skew']:.1f}"
+                            + (" OVER" if clock[name]["skew"] > result["skew_limit"] else "")
+                            for lane, name in zip(LANES, names))
+        lines.append(f"  {session} {direction} skew by lane (ps, limit {result['skew_limit']:.2f}): {figures}")
     return lines
 
 
@@ -585,6 +596,56 @@ def check(args, label):
     return code, results
 
 
+# PATH TERMS
+# The same crossing paths on the lanes' views and flat, at each corner, with and without the
+# derates. The reports are read side by side, term by term.
+TERMS_LINE = re.compile(r"^path terms: (\S+) (max|min) (derated|underated) slack (-?\d+\.\d+) ps$")
+
+
+def terms(args):
+    work = args.work / f"terms_{args.top_stage}"
+    work.mkdir(parents=True, exist_ok=True)
+    try:
+        inputs, liberty = resolve_inputs(args, work)
+        lane_liberty = {}
+        for corner in args.corners:
+            candidates = ([args.lane_views / f"lane_{corner}.lib"] if args.lane_views else
+                          [args.lane_run / f"lane_{corner}.lib", ROOT / f"build/lane/lane_{corner}.lib"])
+            found = [path for path in candidates if path.is_file()]
+            if not found:
+                raise CannotRun(f"no lane view lane_{corner}.lib in {args.lane_run} or build/lane")
+            lane_liberty[corner] = found[0]
+    except CannotRun as error:
+        print(f"path terms: CANNOT RUN: {error}")
+        return CANNOT_RUN
+    print("\n".join(["path terms, inputs:"] + input_lines(inputs, liberty)
+                    + [f"  {corner} lane view: {path}" for corner, path in lane_liberty.items()]), flush=True)
+
+    sessions = [(corner, view) for corner in args.corners for view in ("views", "flat")]
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        runs = list(pool.map(lambda item: run_session(
+            args, inputs, liberty, item[0], item[1], THREADS // 2, work, "path_terms.tcl",
+            {"TERMS_VIEW": item[1], "TERMS_LANE_LIBERTY": str(lane_liberty[item[0]]),
+             "TERMS_PATHS": " ".join(args.terms)}), sessions))
+
+    code = PASS
+    wanted = 2 * len(args.terms)
+    for session in runs:
+        text = session["log"].read_text() if session["log"].is_file() else ""
+        found = [match.groups() for match in map(TERMS_LINE.match, text.splitlines()) if match]
+        errors = [line for line in text.splitlines() if ERROR.match(line)]
+        label = f"{session['corner']} {session['mode']}"
+        if session["exit"] or session["timed_out"] or errors or "path terms: complete" not in text \
+                or len(found) != wanted:
+            print(f"path terms {label}: CANNOT RUN, see {session['log']}")
+            code = CANNOT_RUN
+            continue
+        for name, delay, derated, slack in found:
+            print(f"path terms {label}: {name} {delay} {derated} slack {slack} ps, "
+                  f"{session['reports'] / (name + '.' + derated + '.rpt')}")
+    return code
+
+
 # SELF-TEST
 def selftest(args):
     passed = True
@@ -638,7 +699,7 @@ def selftest(args):
         # the measured crossing skew, and must not parse once cut.
         clock_report = reports / "clock.rpt"
         try:
-            measured = max(parse_clock(clock_report)[name]["skew"] for name in SKEW_GROUPS)
+            measured = max(parse_clock(clock_report)[name]["skew"] for name in LANE_SKEW_GROUPS)
         except CannotRun as error:
             print(f"  {error}")
             measured = 0.0
@@ -718,6 +779,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
     parser.add_argument("--work", type=pathlib.Path, default=BUILD, help="folder for copies and reports")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--lane-views", type=pathlib.Path,
+                        help="folder of the lane views for --terms, by default the lane run's")
+    parser.add_argument("--terms", nargs="+", metavar="NAME,max|min,TOP_REGISTER,LANE_PIN",
+                        help="report these crossing paths on the lanes' views and flat")
     args = parser.parse_args()
     args.work = args.work.absolute()
     args.lane_run = args.lane_run.absolute()
@@ -730,6 +795,8 @@ def main():
                      f"--top-spef go with {FINAL_STAGE} only")
     if args.selftest:
         sys.exit(selftest(args))
+    if args.terms:
+        sys.exit(terms(args))
     label = args.top_stage
     if args.top_estimate:
         label += "_estimate"
