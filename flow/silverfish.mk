@@ -10,6 +10,9 @@ TOP_LANE_LEF ?= $(firstword $(wildcard $(addsuffix /lane.lef,$(TOP_LANE_DIRS))))
 TOP_LANE_LIB_SLOW ?= $(firstword $(wildcard $(addsuffix /lane_slow.lib,$(TOP_LANE_DIRS))))
 TOP_LANE_LIB_FAST ?= $(firstword $(wildcard $(addsuffix /lane_fast.lib,$(TOP_LANE_DIRS))))
 TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST)
+# Every stage times the top on the views, and the tree stage tunes to the insertion beside them.
+TOP_LANE_TIMING = $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) \
+	$(TOP_LANE_LIB_SLOW:.lib=.insertion) $(TOP_LANE_LIB_FAST:.lib=.insertion)
 
 # TOOLS
 # Yosys maps flops to DFFHQx4, which has no scan twin, and the platform overwrites a
@@ -33,7 +36,7 @@ TOP_SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(TOP_CONFIG) $(TOP_LANE_VIE
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_CONFIG) $(TOP_LANE_VIEWS) \
 	flow/silverfish/floorplan.py flow/silverfish/pdn.tcl \
 	flow/common/scan.tcl
-TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) \
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) $(TOP_LANE_TIMING) \
 	flow/silverfish/scan_stitch.tcl flow/silverfish/global_connect.tcl flow/common/scan.tcl \
 	flow/silverfish/report_place.tcl 	flow/common/layout_boxes.tcl flow/common/layout_image.py
 
@@ -87,7 +90,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.hash
 	cp $(TOP_RESULTS)/3_place.odb $@
 
 # CLOCK TREE
-TOP_CTS_INPUTS = $(TOP_BUILD)/placed.odb $(TOP_CONFIG) flow/silverfish/clock_tree.tcl \
+TOP_CTS_INPUTS = $(TOP_BUILD)/placed.odb $(TOP_CONFIG) $(TOP_LANE_TIMING) flow/silverfish/clock_tree.tcl \
 	flow/silverfish/post_cts.tcl flow/silverfish/clock_report.tcl
 
 top-cts: $(TOP_BUILD)/cts.odb
@@ -104,8 +107,8 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # ROUTING AND FINISH
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_CONFIG)
-TOP_FINISH_INPUTS = $(TOP_BUILD)/route.odb $(TOP_CONFIG) flow/silverfish/final_report.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_LANE_TIMING)
+TOP_FINISH_INPUTS = $(TOP_BUILD)/route.odb $(TOP_CONFIG) $(TOP_LANE_TIMING) flow/silverfish/final_report.tcl
 
 .PHONY: top-route top-finish
 
@@ -147,14 +150,17 @@ top-clean:
 TOP_ECO_ROUNDS ?= 4
 TOP_ECO897_ROUNDS ?= 4
 
-# $(1) variant, $(2) lane results folder with its views and GDS
+# $(1) variant, $(2) lane results folder with its views and GDS. Paths that a lane launches read
+# hold better on its views than flat, by up to the margin that the lane's abstract stage writes
+# beside each view, so the rounds hold them to the plain target of 3 ps plus the larger margin.
 top_eco_orfs = $(TOP_ORFS) FLOW_VARIANT=$(1) \
 	LANE_LIB_SLOW=$(abspath $(2)/lane_slow.lib) \
 	LANE_LIB_FAST=$(abspath $(2)/lane_fast.lib) \
 	ECO_TYP_LIBS=$(abspath $(2)/lane_typ.lib) \
 	ADDITIONAL_GDS=$(abspath $(2)/6_final.gds) \
+	ECO_MACRO_HOLD_TARGET=$$(cat $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_target) \
 	$(TOP_ECO_TARGETS)
-TOP_ECO_TARGETS = ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 ECO_MACRO_HOLD_TARGET=20.0 \
+TOP_ECO_TARGETS = ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 \
 	ECO_SETUP_TARGET=2.0
 
 # $(1) variant, $(2) start folder, $(3) constraints for the rounds, $(4) lane results folder,
@@ -164,6 +170,8 @@ define top_eco_rounds
 	mkdir -p $(TOP_BUILD)/results/asap7/silverfish/$(1)
 	cp $(2)/6_final.odb $(2)/6_final.spef $(TOP_BUILD)/results/asap7/silverfish/$(1)/
 	cp $(3) $(TOP_BUILD)/results/asap7/silverfish/$(1)/6_final.sdc
+	python3 -c 'import sys; print(f"{3.0 + max(float(open(path).read()) for path in sys.argv[1:]):.2f}")' \
+		$(4)/lane_slow.hold_margin $(4)/lane_fast.hold_margin > $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_target
 	last=6_final; \
 	for round in $$(seq 1 $(5)); do \
 		$(call top_eco_orfs,$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl ECO_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
@@ -183,10 +191,10 @@ TOP_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/silverfish.sdc) ECO_ISOL
 TOP_ECO_LANE ?= build/lane/results/asap7/lane/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/silverfish/eco
 TOP_ECO_INPUTS = $(TOP_BUILD)/final.odb flow/common/eco.tcl flow/common/eco_round.tcl flow/silverfish/clock_balance.tcl $(TOP_CONFIG) \
-	$(addprefix $(TOP_ECO_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib 6_final.gds)
+	$(addprefix $(TOP_ECO_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin 6_final.gds)
 TOP_ECO897_LANE ?= build/lane/results/asap7/lane/eco897
 TOP_ECO897_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco/silverfish.sdc \
-	$(addprefix $(TOP_ECO897_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib 6_final.gds)
+	$(addprefix $(TOP_ECO897_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin 6_final.gds)
 
 .PHONY: top-eco top-eco897
 

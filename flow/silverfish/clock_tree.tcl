@@ -94,13 +94,20 @@ clock_buffer clk_root_buf $tap_master $centre $axis $previous $root
 
 # BALANCED TREE
 # The root drives two buffers at the centre, one for the lanes and one for the top's registers,
-# so that delay can be added ahead of either side after the tree.
+# so that delay can be added ahead of either side after the tree. The lanes' side has a buffer
+# every quarter of the way out on both halves. With the mid buffers 142 um from the centre, the
+# tree stage's wire repair buffered the two halves unequally (two buffers west, one east), and the
+# east column taps came 24 ps ahead of the west ones at SS. Nothing after the tree tunes one
+# column against another.
 set lanes_net [clock_net clk_lanes]
 clock_buffer clk_lanes_buf $tap_master $centre $axis $root $lanes_net
 set west_net [clock_net clk_mid_west]
 set east_net [clock_net clk_mid_east]
-clock_buffer clk_mid_west_buf $tap_master $west_mid $axis $lanes_net $west_net
-clock_buffer clk_mid_east_buf $tap_master $east_mid $axis $lanes_net $east_net
+foreach side {west east} mid [list $west_mid $east_mid] net [list $west_net $east_net] {
+  set half [clock_net clk_lanes_$side]
+  clock_buffer clk_lanes_${side}_buf $tap_master [expr {($centre + $mid) / 2}] $axis $lanes_net $half
+  clock_buffer clk_mid_${side}_buf $tap_master $mid $axis $half $net
+}
 
 foreach column {0 1 2 3} {
   set feed [expr {$column < 2 ? $west_net : $east_net}]

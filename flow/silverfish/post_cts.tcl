@@ -270,21 +270,46 @@ proc tune_stages {load_pin measure} {
   }
   if {$best_count == 0} {
     # The measured stage is taken out again.
-    set stage [stage_driver $iterm]
-    set input [[$stage findITerm A] getNet]
-    set output [[$stage findITerm Y] getNet]
-    set loads [lmap other [$output getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
-    odb::dbInst_destroy $stage
-    foreach other $loads {
-      $other connect $input
-    }
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
+    remove_stage $iterm
   }
   for {set count 1} {$count < $best_count} {incr count} {
     add_stage $load_pin $location
   }
-  return [list $best_count [{*}$measure]]
+
+  # The first stage drives the old wire and is slower than the ones after it, so the count from
+  # its step can fall a stage short: on top 15 three leaves ended 15 to 21 ps early at both
+  # corners. A further stage stays only if it lowers the larger error of the two corners.
+  set errors [{*}$measure]
+  for {set trial 0} {$trial < 3} {incr trial} {
+    add_stage $load_pin $location
+    set after [{*}$measure]
+    if {[worst_error $after] < [worst_error $errors] - 0.5} {
+      set errors $after
+      incr best_count
+      continue
+    }
+    remove_stage $iterm
+    break
+  }
+  return [list $best_count $errors]
+}
+
+proc worst_error {errors} {
+  return [expr {max(abs([dict get $errors slow]), abs([dict get $errors fast]))}]
+}
+
+# Takes out the stage that drives the load pin.
+proc remove_stage {iterm} {
+  set stage [stage_driver $iterm]
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  set loads [lmap other [$output getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+  odb::dbInst_destroy $stage
+  foreach other $loads {
+    $other connect $input
+  }
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
 }
 
 proc stage_driver {iterm} {

@@ -342,8 +342,9 @@ def parse_check_setup(path, held_open):
 
 
 CLOCK_LINE = re.compile(r"^(\w+) sinks=(\d+) other=(\d+)((?: \w+=\S+)*)$")
-CLOCK_NUMBERS = ("latest", "earliest", "skew")
-CLOCK_PINS = ("latest_at", "earliest_at", "skew_last", "skew_first")
+CLOCK_NUMBERS = ("latest", "earliest", "skew", "pair_skew")
+CLOCK_PINS = ("latest_at", "earliest_at", "skew_last", "skew_first", "pair_last", "pair_first")
+PAIR_FIELDS = ("pairs", "pair_skew", "pair_last", "pair_first")
 
 
 def parse_clock(path):
@@ -360,7 +361,9 @@ def parse_clock(path):
         fields = dict(item.split("=", 1) for item in match.group(4).split())
         group = {"sinks": int(match.group(2)), "other": int(match.group(3))}
         crossing = name in SKEW_GROUPS + LANE_SKEW_GROUPS
-        wanted = (CLOCK_NUMBERS + CLOCK_PINS if group["sinks"] else ()) + (("launch", "capture") if crossing else ())
+        wanted = ((("latest", "earliest", "skew", "latest_at", "earliest_at", "skew_last", "skew_first")
+                   if group["sinks"] else ()) + (("launch", "capture") if crossing else ())
+                  + (PAIR_FIELDS if name in LANE_SKEW_GROUPS else ()))
         if set(fields) != set(wanted):
             raise CannotRun(f"{path}: {name} has the fields {sorted(fields)}, {sorted(wanted)} expected")
         for key in CLOCK_NUMBERS:
@@ -372,7 +375,7 @@ def parse_clock(path):
         for key in CLOCK_PINS:
             if key in fields:
                 group[key] = fields[key]
-        for key in ("launch", "capture"):
+        for key in ("launch", "capture", "pairs"):
             if key in fields:
                 if not fields[key].isdigit():
                     raise CannotRun(f"{path}: {name} {key}={fields[key]}")
@@ -391,6 +394,8 @@ def parse_clock(path):
         if "launch" in group and not (group["launch"] and group["capture"]):
             raise CannotRun(f"{path}: {name} has {group['launch']} launching and {group['capture']} "
                             f"capturing registers")
+        if name in LANE_SKEW_GROUPS and not group["pairs"]:
+            raise CannotRun(f"{path}: {name} has no register pair on a crossing path")
     return groups
 
 
@@ -399,9 +404,9 @@ def judge_clock(path, period):
     unclocked = [f"{name} ({groups[name]['other']})" for name in SKEW_GROUPS + LANE_SKEW_GROUPS
                  if groups[name]["other"]]
     limit = SKEW_SHARE * period
-    misses = [f"{name} skew {groups[name]['skew']:.2f} ps over {limit:.2f} ps "
-              f"({groups[name]['skew_last']} after {groups[name]['skew_first']})"
-              for name in LANE_SKEW_GROUPS if groups[name]["skew"] > limit]
+    misses = [f"{name} skew {groups[name]['pair_skew']:.2f} ps over {limit:.2f} ps "
+              f"({groups[name]['pair_last']} after {groups[name]['pair_first']})"
+              for name in LANE_SKEW_GROUPS if groups[name]["pair_skew"] > limit]
     return groups, limit, misses, unclocked
 
 
@@ -469,8 +474,8 @@ def path_text(path):
 
 
 def worst_skew(clock, names):
-    name = max(names, key=lambda item: clock[item]["skew"])
-    return f"{clock[name]['skew']:.2f} ps ({name})"
+    name = max(names, key=lambda item: clock[item]["pair_skew"])
+    return f"{clock[name]['pair_skew']:.2f} ps ({name})"
 
 
 def summary_line(result, note):
@@ -505,10 +510,13 @@ def clock_lines(result):
                      f"({group['skew_last']} after {group['skew_first']})"
                      + (f", {group['other']} not on clk" if group["other"] else ""))
     for direction, names in (("steering", STEER_GROUPS), ("return", RETURN_GROUPS)):
-        figures = ", ".join(f"{lane} {clock[name]['skew']:.1f}"
-                            + (" OVER" if clock[name]["skew"] > result["skew_limit"] else "")
+        figures = ", ".join(f"{lane} {clock[name]['pair_skew']:.1f}"
+                            + (" OVER" if clock[name]["pair_skew"] > result["skew_limit"] else "")
                             for lane, name in zip(LANES, names))
-        lines.append(f"  {session} {direction} skew by lane (ps, limit {result['skew_limit']:.2f}): {figures}")
+        lines.append(f"  {session} {direction} skew by lane over {sum(clock[name]['pairs'] for name in names)} "
+                     f"register pairs (ps, limit {result['skew_limit']:.2f}): {figures}")
+        spreads = ", ".join(f"{lane} {clock[name]['skew']:.1f}" for lane, name in zip(LANES, names))
+        lines.append(f"  {session} {direction} spread of all registers by lane (ps, not judged): {spreads}")
     return lines
 
 
@@ -699,7 +707,7 @@ def selftest(args):
         # the measured crossing skew, and must not parse once cut.
         clock_report = reports / "clock.rpt"
         try:
-            measured = max(parse_clock(clock_report)[name]["skew"] for name in LANE_SKEW_GROUPS)
+            measured = max(parse_clock(clock_report)[name]["pair_skew"] for name in LANE_SKEW_GROUPS)
         except CannotRun as error:
             print(f"  {error}")
             measured = 0.0

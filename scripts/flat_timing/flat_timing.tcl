@@ -375,7 +375,43 @@ proc reaching {pins} {
   return [names [sta::get_fanin -to $pins -startpoints_only -flat -only_cells -trace_arcs all]]
 }
 
-proc clock_group {name registers {crossing {}}} {
+# The skew of a crossing is taken over the register pairs that share a path: each capturing
+# register against every launching register in its fan-in.
+proc middle {register} {
+  lassign [dict get $::arrivals $register] pin early late
+  return [list $pin [expr {($early + $late) / 2.0}]]
+}
+
+proc pair_fields {launch capture} {
+  set launching [as_set $launch]
+  set pairs 0
+  set worst -1.0
+  foreach register [lsort -unique $capture] {
+    if {![dict exists $::arrivals $register]} {
+      continue
+    }
+    lassign [middle $register] capture_pin capture_at
+    foreach start [within [reaching [register_pins $::data_pins [list $register]]] $launching] {
+      if {![dict exists $::arrivals $start]} {
+        continue
+      }
+      lassign [middle $start] launch_pin launch_at
+      incr pairs
+      set skew [expr {abs($capture_at - $launch_at)}]
+      if {$skew > $worst} {
+        set worst $skew
+        set later [expr {$capture_at >= $launch_at ? $capture_pin : $launch_pin}]
+        set earlier [expr {$capture_at >= $launch_at ? $launch_pin : $capture_pin}]
+      }
+    }
+  }
+  if {!$pairs} {
+    return " pairs=0"
+  }
+  return [format " pairs=%d pair_skew=%.2f pair_last=%s pair_first=%s" $pairs $worst $later $earlier]
+}
+
+proc clock_group {name registers {crossing {}} {paired 0}} {
   set sinks 0
   set other 0
   foreach register [lsort -unique $registers] {
@@ -411,6 +447,9 @@ proc clock_group {name registers {crossing {}}} {
   if {$sinks} {
     append line [format " latest=%.2f latest_at=%s earliest=%.2f earliest_at=%s skew=%.2f skew_last=%s skew_first=%s" \
       $latest $latest_at $earliest $earliest_at [expr {$last - $first}] $last_at $first_at]
+  }
+  if {$paired} {
+    append line [pair_fields {*}$crossing]
   }
   puts $::clock_report $line
 }
@@ -476,7 +515,7 @@ foreach lane $lanes {
 clock_group steer_to_lanes [concat $launch_all $capture_all] [list $launch_all $capture_all]
 foreach line $lines {
   lassign $line name launch capture
-  clock_group $name [concat $launch $capture] [list $launch $capture]
+  clock_group $name [concat $launch $capture] [list $launch $capture] 1
 }
 stamp "steering skew reported"
 
@@ -495,7 +534,7 @@ foreach lane $lanes {
 clock_group lanes_to_top [concat $launch_all $capture_all] [list $launch_all $capture_all]
 foreach line $lines {
   lassign $line name launch capture
-  clock_group $name [concat $launch $capture] [list $launch $capture]
+  clock_group $name [concat $launch $capture] [list $launch $capture] 1
 }
 close $clock_report
 stamp "return skew reported"

@@ -49,12 +49,21 @@ if {$view eq "flat"} {
 # Each path is named by its top register and the lane pin it crosses. A setup path runs from
 # the top register into the lane, a hold path from the lane into the top register.
 set fields {slew cap input_pin}
+# Flat register names hold brackets, which a pattern would read as a set; bus pins take them as
+# the bit.
+proc exact {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
 proc report_path {name delay top_register lane_pin derated} {
   set pin [get_pins $lane_pin]
+  set register [get_cells [exact $top_register]]
+  if {[llength $pin] != 1 || [llength $register] != 1} {
+    error "path terms: $name names [llength $register] registers and [llength $pin] pins"
+  }
   if {$delay eq "max"} {
-    set ends [list -from [get_cells $top_register] -through $pin]
+    set ends [list -from $register -through $pin]
   } else {
-    set ends [list -through $pin -to [get_cells $top_register]]
+    set ends [list -through $pin -to $register]
   }
   report_checks -path_delay $delay {*}$ends -format full_clock_expanded -fields $::fields \
     -digits 2 > $::reports/$name.$derated.rpt
