@@ -420,8 +420,9 @@ At the top, ``clk`` runs from its west pin along the central channel's axis to t
 centre. There the root splits into two sides, each behind a buffer of its own so that delay can
 go ahead of either after the tree is built:
 
-- the lanes, through one buffer per half of the die to one tap per lane column, which clocks the
-  column's two lanes
+- the lanes, through two buffers on each half of the die, a quarter and halfway out, to one tap
+  per lane column, which clocks the column's two lanes. The halves are built alike, because
+  nothing after the tree tunes one column against another
 - the top's registers, through one branch buffer per column to leaf buffers. Each leaf collects
   the sinks of a 48 um slice of the die in one of three bands (south edge, channel, north edge)
   and sits at their centre. A leaf drives its clock gates directly and its other registers through
@@ -433,8 +434,10 @@ Every top sink therefore has one latency target, the mean arrival at the lane ta
 mean register insertion, which the lane's abstract stage writes beside each timing view. After the
 tree, delay stages of the lane's own tree cell tune both corners to it. A leaf's free registers
 first meet the latest of its gates, each other gate then meets them, every leaf meets the target,
-and last the top as a whole meets the lanes. The first ECO round measures the same groups on the
-extracted wires and adds stages ahead of the early ones. The 897 ps revision keeps the tree.
+and last the top as a whole meets the lanes. Each count is taken from the first stage's delay,
+and one more stage is kept while it lowers the larger error of the two corners. The first ECO
+round measures the same groups on the extracted wires and adds stages ahead of the early ones.
+The 897 ps revision keeps the tree.
 
 The skew that counts at the lane edge is that between registers on one crossing path: in each
 direction and for each lane, the spread of the top registers and the lane's port registers that

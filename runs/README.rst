@@ -241,3 +241,23 @@ run.
      - pass
      - 225,649 die
      - ``release.rst``
+   * - top 15 tree, fence
+     - 446e908
+     - clock tree stage only, return gates fenced, release 1.0 views; return skew by lane 19.3 to 39.3 ps (SS), steering up to 49.5 ps (FF), east lane taps 24 ps early
+     - dry run
+     - dry run
+     - dry run
+     - not routed
+     - not routed
+     - 225,649 die
+     - ``flat_timing.rst``
+   * - top 15 tree, balanced
+     - a4b738f
+     - clock tree stage only, new views, lanes' halves buffered alike, stage trim; return skew 13.3 to 43.7 ps (SS), steering 42.2 to 45.0 ps (FF)
+     - dry run
+     - dry run
+     - dry run
+     - not routed
+     - not routed
+     - 225,649 die
+     - ``flat_timing.rst``

@@ -341,3 +341,190 @@ leaf 85 ps after the lanes at SS, put three delay stages ahead of the lanes, and
 from 592 to 653 clock buffers. A star whose branches have equal wire, or an H-split of the strip
 with matched buffers, is the next step, and then a new top through routing, ECO and flat timing.
 The return skew of record stays top 14's.
+
+Top 15
+------
+
+Top 15 is a new base on the same RTL (``45382d9``) and the same lane layout. It changes three
+things: each return gate and its registers are fenced at its lane's ``cfg_rdata`` pins, the lanes'
+timing views are written as flat timing reads them, and the lanes' side of the tree is balanced by
+construction. The skew of a crossing is now taken lane by lane over the register pairs that
+share a path, each capturing register against every launching register in its fan-in. The old
+figure, the spread of every register of a lane's crossings, is still printed but not judged.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flat_timing.py --terms`` reports chosen crossing paths twice per corner, once with the lane as
+its Liberty view (as the top's flow and sign-off read it) and once flat, each with and without the
+5% derates. It ran on top 15's tree-stage database (placement-estimated top parasitics, routed
+lane) for the two paths of record: the steering path from ``u_ingest.beat_data[46]`` into
+``u_lane3`` (setup) and the return path from ``u_lane2/cfg_rdata[10]`` into
+``u_config_bus.g_return[2].rdata_q[10]`` (hold). Terms in ps, SS, derated, views of release 1.0:
+
+==========================================  ==============  ==============
+setup path, SS                              views           flat
+==========================================  ==============  ==============
+launch clock at ``beat_data[46]``           795.32          795.32
+top data, clock pin to ``u_lane3`` pin      572.37          572.37
+lane data, pin to port register             in the check    138.10
+capture clock                               421.79 (pin)    662.65 (reg.)
+setup check                                 -135.93 (view)  23.25 (reg.)
+CRPR                                        +37.08          +37.08
+uncertainty                                 -30.00          -30.00
+slack                                       127.11          70.69
+slack without derates                       188.83          151.66
+==========================================  ==============  ==============
+
+The view read this path 56.4 ps better than flat timing. Without derates the difference is
+37.2 ps, so 19.2 ps are the derates, which the view's check left out and the top does not apply
+to a check. The other 37.2 ps are input slew. The view's check was one value, measured at no
+input slew, and the net reached the pin with 180 ps of slew, under which the lane's input hold
+buffers (BUFx2) are slower. On the lane alone, the same pin's setup slack fell from 45.5 ps at
+no input slew to 14.1 ps at 100 ps and -17.0 ps at 320 ps (``sta`` on the routed lane).
+
+==========================================  ==============  ==============
+hold path, SS                               views           flat
+==========================================  ==============  ==============
+lane clock pin                              422.92          422.92
+lane, clock pin to ``cfg_rdata[10]``        360.33 (arc)    327.94
+capture clock at ``rdata_q[10]``            742.19          742.19
+hold check, uncertainty, CRPR               -25.44          -25.31
+slack                                       66.59           33.98
+slack without derates                       117.55          83.23
+==========================================  ==============  ==============
+
+Here the difference, 32.6 ps, is no derate (34.3 ps without them). The view has one arc per
+output, the lane's late path, and the top times hold on that arc less its 5% early derate. The
+lane's own early path to the pin is 32.4 ps faster. A Liberty view of this kind cannot hold
+both, so this term stays a margin (below).
+
+The views are now written by ``flow/lane/abstract.tcl`` as follows:
+
+- every input's setup and hold check is measured again in the abstract session, with the
+  derates, from an input delay of 0 at ``clk`` and without uncertainty, at input slews of 0, 25,
+  50, 100, 200 and 320 ps, and written as a table on the pin's transition in place of the model's
+  single value (580 checks at each corner)
+- every output's hold margin, its model arc less 5% against the lane's early derated path, both
+  at the constraints' output load of 10 fF, is measured, and the worst over the outputs that reach
+  the top's registers (the scan outputs go to ports) goes beside the view: 43.9 ps at SS
+  (``img_count[15]``), 22.6 ps at FF (``img_count[9]``), 14.8 ps at TT for the base lane. The
+  top's ECO rounds hold every path that a lane launches to 3 ps plus the larger of the two
+  margins (46.9 ps with the ECO lane), where they used a flat 20 ps before
+
+With the new views, on the same database, the setup path reads 65.88 ps on the views against
+70.69 ps flat at SS (4.8 ps pessimistic) and 384.71 against 386.04 ps at FF (1.3 ps). The hold
+path reads as before, which the margin covers. The routed figures follow below.
+
+Tree stage
+~~~~~~~~~~
+
+Placed and clocked, judged on placement-estimated parasitics with the tree's own wire values,
+``flat_timing.py --top-stage 4_cts --top-estimate`` against the base lane:
+
+==============================================  ===============  ===============
+figure                                          top 14           top 15
+==============================================  ===============  ===============
+spread of the 264 return registers, SS / FF     89.7 / 68.0      22.7 / 20.6
+spread inside one return gate, SS               79 to 85         under 1
+stages from each return gate                    1 to 3, mixed    ICGx1 > BUFx24 > BUFx24, all
+slew buffers on return gates at the tree stage  21               0 (4 on ``pclk``)
+lane taps, SS                                   24 ps apart      1.8 ps apart
+return skew by lane, SS / FF (pairs)            not measured     13.3 to 43.7 / 26.8 to 42.5
+steering skew by lane, SS / FF (pairs)          not measured     39.0 to 42.2 / 42.2 to 45.0
+hold buffers at the tree stage                  2,190            1,677
+==============================================  ===============  ===============
+
+Three runs led there. The first fence run (release 1.0 views, old tree) gave return skews of 19.3
+to 39.3 ps at SS and 29.8 to 42.4 ps at FF, but steering skews of up to 49.5 ps at FF into the
+east lanes. The tree report showed why::
+
+    u_lane0: clk_column_buf_0 < clk_mid_west_buf < wire8010 < max_length8012 < clk_lanes_buf < ...
+    u_lane3: clk_column_buf_3 < clk_mid_east_buf < wire8011 < clk_lanes_buf < ...
+
+The stage's wire repair had buffered the west half of the 284 um lanes' net twice and the east
+half once, and the east column taps came 24 ps before the west ones at SS. Nothing after the tree
+tunes one column against another, so ``clock_tree.tcl`` now puts a buffer a quarter of the way out
+on each half, and the taps came within 1.8 ps. Second, the stage tuning measured one delay stage
+and took the count from it, but the first stage drives the old wire and is slower than the rest,
+so three leaves ended 15 to 21 ps early at both corners. A further stage now stays while it lowers
+the larger error of the two corners.
+
+The worst pairs left at the tree stage are the steering group's ``u_ingest.intg[13]`` against
+the lanes' ``sync_intg_port_q[13]`` (45.0 ps at FF into ``u_lane3``) and the readout's
+``chain_data_q[25]`` against ``u_lane0``'s ``img_data[25]`` (43.7 ps at SS). All of these sit in
+one leaf, ``clk_leaf_buf_0``, whose three-level tree from the tree builder spreads them, and the
+top as a whole lands 12.2 ps after the lanes at SS and 2.6 ps before them at FF, a drift between
+wire and cells that one delay cell type cannot tune out at both corners. The limit at 897 ps is
+44.85 ps. The worst steering pair lay 0.15 ps over it at FF and the worst return pair 1.2 ps
+under it at SS, so the tree went to routing without the margin for routing that the plan asked
+for. The first ECO round's clock balance on the routed wires and flat timing on the routed top
+decide it.
+
+Routed, 930 ps
+~~~~~~~~~~~~~~
+
+Top 15 went through routing (``make top-finish``, 35 min on 8 threads, no overflow at global
+route, no DRC violation after detailed route) and its four 930 ps ECO rounds on the ECO lane's
+new views (``make top-eco``, 46 min). The first round's clock balance on the routed wires added
+7 delay stages, two of them ahead of ``clk_leaf_buf_16``, which the routed wires had left
+50.0 ps early at SS. ``make flat-timing`` on the result (commit ``a4b738f`` with the working tree
+of this record)::
+
+    slow func at 930 ps: setup -0.12 ps, hold 6.99 ps, TNS -0.12 ps, crossing setup 8.91 ps
+      (u_readout.img_addr[3]$_SDFF_PN1_ -> u_lane4/img_addr_port_q[3]$_DFF_P_), crossing hold 6.99 ps
+      (u_lane2/u_config/cfg_rdata[3]$_SDFF_PN0_ -> u_config_bus.g_return[2].rdata_q[3]$_DFF_P_),
+      steering skew 14.76 ps (steer_to_u_lane5) and return skew 24.38 ps (u_lane3_to_top) of 46.50 ps
+    fast func at 930 ps: setup 122.12 ps, hold -5.60 ps, crossing hold -5.60 ps
+      (u_lane3/u_image_store/img_data[25]$_DFFE_PP_ -> u_readout.chain_data_q[217]$_DFF_P_),
+      steering skew 23.45 ps (steer_to_u_lane1) and return skew 31.46 ps (u_lane0_to_top) of 46.50 ps
+    flat timing 6_final: FAIL, negative slack
+
+Shift mode gave the same hold figures and 0 untimed sinks. The worst setup path at SS, -0.12 ps,
+is the ingest port path from ``ing_data[38]`` into ``u_ingest.ing_data_q[38]``, which crosses no
+lane edge. Flat timing counts port budgets from the mean arrival over the lanes' registers too,
+so a top port path reads a few tenths of a picosecond apart from its sign-off figure.
+
+=================================  ==============  ==============  ==============
+figure                             top 14          top 15, SS      top 15, FF
+=================================  ==============  ==============  ==============
+setup, crossing                    -33.84 (SS)     +8.91           +349.87
+hold, crossing                     -12.03 (SS)     +6.99           -5.60
+steering skew by lane (pairs)      not measured    8.3 to 14.8     12.7 to 23.4
+return skew by lane (pairs)        91.7 (lane 7)   10.0 to 24.4    15.7 to 31.5
+=================================  ==============  ==============  ==============
+
+Both skews now lie far under 5% of either period. For top 14 the per-lane return figure is the
+spread of all registers of the lane's crossings, the only one measured then.
+
+Terms on the routed top, ps, derated, with the ECO lane's views of release 1.0 (old) and of this
+build (new)::
+
+    setup, beat_data[46] -> u_lane3   SS: old views 139.94, new views 88.62, flat 92.80
+                                      FF: old views 450.23, new views 420.79, flat 421.44
+    hold, u_lane2 -> g_return[2]      SS: views 44.48, flat 11.11      FF: views 30.43, flat 9.67
+    hold, u_lane3 -> chain_data[217]  SS: views 52.58, flat 20.19      FF: views 13.99, flat -5.60
+
+The setup path now agrees within 4.2 ps at SS and 0.7 ps at FF, where the old views read it
+47.1 and 28.8 ps better than flat. The two hold paths read 32.4 to 33.4 ps better on the views at
+SS and 19.6 to 20.8 ps at FF, inside the margins that the views carry (43.9 and 22.6 ps). The
+hold miss is not in the margin, then, but in the rounds: the ECO rounds reported every path
+that a lane launches at or above their target of 46.9 ps but two return registers, and the final
+database reads 30.4 and 14.0 ps at FF on the same views. A session with both corners loaded, as
+the rounds have, reads the same 30.43 and 13.99 ps, so the corners do not mix. Where the rounds
+and the final report part was not traced.
+
+Sign-off of the routed top on the views (``signoff run signoff/silverfish.toml``) fails two
+checks:
+
+- hold at FF, -5.9 ps, 16 ingest input registers (``ing_data[9]`` into
+  ``u_ingest.ing_data_q[9]``), which the rounds left at -1.9 ps on their own figures, because
+  each delay cell cost more than the 13 ps of setup that those paths have at SS
+- port-register skew at SS (76.6 ps) and TT (51.4 ps) against 46.5 ps: two registers,
+  ``u_registers.access_addr_q[11]`` the worst, 77 ps ahead of the port registers' mean
+
+The hold buffers of top 15 at 930 ps are 1,677 from the tree stage, 104 from global route and
+165 from the ECO rounds, 1,946 in all, against top 14's 2,569. Most of them, 1,120, sit between
+registers of the readout chain itself, and 65 on the lanes' read data into the return registers
+(instances named ``hold*`` and ``eco*_hold*``, each followed to the first register before and
+after it, counted by hand with an ``openroad`` query on the databases).
