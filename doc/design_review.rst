@@ -6,7 +6,8 @@ shown by a concrete failing case. A second review covered the design as it was t
 finding was accepted and fixed, and no requirement was eased. Rows R1 to R9 come from the first
 review and rows S1 to S5 from the second. Rows T1 to T5 come from a third review, of the change to
 the top's floorplan and clocking that fences each configuration return gate with its registers.
-That review got only the requirements and the two changed sections of the specification.
+That review got only the requirements and the two changed sections of the specification. The
+outcomes of rows T1 to T5 come from the runs of top 15 in ``runs/flat_timing.rst``.
 
 The first review also recomputed and found sound the table word widths, the memory capacities,
 the phasor recursion and its step counts for P = 3 to 6, the throughput at P = 3 and P = 4, the
@@ -147,7 +148,8 @@ marked as not run.
      - None. The case rests on the plan's trunk estimate, and the built tree reaches the west
        strip earlier. Sign-off times ``ing_credit`` against its budget at both periods.
      - sign-off port timing (``setup`` and ``clocks``) at 930 and 897 ps
-     - TBD
+     - sign-off setup passes on top 15 at 930 ps, ``ing_credit`` included; its hold misses at FF
+       on the ingest inputs are listed in ``signoff/pending``
    * - T2
      - The tree is frozen after base sign-off. A base tree whose lane-edge skew is 45 to 46.5 ps
        passes at 930 ps and fails the 44.85 ps limit at 897 ps, which no ECO round can change.
@@ -155,7 +157,8 @@ marked as not run.
      - The tree is judged against 44.85 ps at both corners from the tree stage on, with margin
        left for routing.
      - flat timing skew by lane at the tree stage and on both routed revisions
-     - TBD
+     - missed at the tree stage (45.0 ps at FF); flat timing on the routed top reads at most 31.5
+       ps at 930 ps and 30.4 ps at 897 ps
    * - T3
      - The first ECO round adds clock delay stages, and the clock tree is frozen for ECO rounds.
      - medium, ECO not acceptable
@@ -163,7 +166,7 @@ marked as not run.
        897 ps rounds leave the tree as it is, and the ECO revision's sign-off holds the tree to
        the base in its frozen table.
      - ``signoff run signoff/silverfish-eco.toml`` (frozen check)
-     - TBD
+     - not run yet on top 15
    * - T4
      - A fence admits only its own cells. The tree builder's buffers for a gate's 33 sinks, and
        any hold buffers on the short read-data nets, must stand outside the box, so those nets
@@ -173,7 +176,8 @@ marked as not run.
        clock report compares the return gates' chains stage for stage, and hold is repaired and
        signed off as for any other path.
      - tree stage clock report, flat timing hold at FF
-     - TBD
+     - 65 hold buffers on the lanes' read data into the boxes; flat hold at FF into
+       ``g_return[2]`` +9.7 ps on the path of record
    * - T5
      - The channel holds 44 rows. Two boxes of 10 rows against the lane edges leave 24 rows
        between them, not 20, unless the boxes stand off the lane edge.
@@ -181,4 +185,5 @@ marked as not run.
      - The plan now states that each box starts outside the lane's 2-row halo, which leaves 20
        rows between the boxes.
      - ``make top-check-floorplan``, the floorplan log's box coordinates
-     - TBD
+     - the floorplan log puts the boxes at y 162.540 and 170.640 um; ``make top-check-floorplan``
+       passed on top 15

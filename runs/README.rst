@@ -261,3 +261,23 @@ run.
      - not routed
      - 225,649 die
      - ``flat_timing.rst``
+   * - top 15 930
+     - a4b738f
+     - routed, four ECO rounds at 930 ps; flat timing -5.6 ps hold at FF, skews by lane at most 31.5 ps; sign-off fails hold at FF and port-register skew
+     - -0.12 (flat), +2.1 (rounds)
+     - -0.12 (flat)
+     - -5.9 (sign-off, FF)
+     - 0
+     - 0 (route)
+     - 225,649 die
+     - ``flat_timing.rst``
+   * - top 15 897
+     - a4b738f
+     - four ECO rounds at 897 ps on top 15 930, tree frozen; flat timing -5.5 ps hold at FF, skews by lane at most 30.4 ps; 62 instances touched
+     - -0.35 (flat), +2.0 (rounds)
+     - -0.54 (flat)
+     - -5.5 (flat, FF)
+     - 0
+     - not run
+     - 225,649 die
+     - ``flat_timing.rst``

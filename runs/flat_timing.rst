@@ -528,3 +528,26 @@ The hold buffers of top 15 at 930 ps are 1,677 from the tree stage, 104 from glo
 registers of the readout chain itself, and 65 on the lanes' read data into the return registers
 (instances named ``hold*`` and ``eco*_hold*``, each followed to the first register before and
 after it, counted by hand with an ``openroad`` query on the databases).
+
+Routed, 897 ps
+~~~~~~~~~~~~~~
+
+``make top-eco897`` (four rounds on the 897 ps lane, the tree as built at 930 ps, 36 min) and
+``make flat-timing FLAT_TIMING_PERIOD=897`` on both 897 ps databases::
+
+    slow func at 897 ps: setup -0.35 ps, hold 6.76 ps, TNS -0.54 ps, crossing setup 7.91 ps
+      (u_ingest.intg[1]$_SDFF_PN0_ -> u_lane7/sync_intg_port_q[1]$_DFF_P_), crossing hold 6.76 ps
+      (u_lane2/u_config/cfg_rdata[31]$_SDFF_PN0_ -> u_config_bus.g_return[2].rdata_q[31]$_DFF_P_)
+    fast func at 897 ps: setup 120.00 ps, hold -5.46 ps, crossing hold -5.46 ps
+      (u_lane3/u_image_store/img_data[25]$_DFFE_PP_ -> u_readout.chain_data_q[217]$_DFF_P_)
+    slow func steering skew by lane over 656 register pairs (ps, limit 44.85): 8.4 to 14.8
+    slow func return skew by lane over 1600 register pairs (ps, limit 44.85): 10.0 to 24.2
+    fast func steering skew by lane over 656 register pairs (ps, limit 44.85): 12.7 to 23.5
+    fast func return skew by lane over 1600 register pairs (ps, limit 44.85): 15.6 to 30.4
+    flat timing 6_final_897ps: FAIL, negative slack
+
+The worst setup path is again an ingest port path (``ing_data[9]``). Both skews keep over 14 ps of
+margin under 5% of 897 ps at both corners on the frozen tree. The 897 ps rounds touched 62 of
+13,612 base instances (0.46%, ``make eco-count-top``: 8 resized, 53 threshold swaps, one added),
+and the largest move was 1.2 um. Scan shift through all 35 chains passed on the 930 ps databases
+of top 15 (``make scan-shift``, 20 min); it was not run on the 897 ps ones.

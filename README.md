@@ -19,6 +19,29 @@ listed miss in `signoff/pending` after three routed attempts and one at the tree
 other own check that the run made passed. The RTL is frozen at `45382d9`. Every figure below
 comes from that run's databases; the few checks run by hand on them afterwards are named.
 
+**Main has moved on from the release and is not signed off either.** Commits after `a4c2b33`
+build top 15 on the same RTL and lane layout: each configuration return gate is fenced with its
+33 registers at its lane's `cfg_rdata` pins, the lanes' Liberty views are written as flat timing
+reads them (input checks as derated tables on input slew, and an output hold margin beside each
+view), and the lanes' side of the clock tree is built alike on both halves. Run stage by stage
+with the make targets at `a4b738f` (not one clean-checkout `make signoff`), top 15 gives:
+
+| top 15 (runs of `a4b738f`) | limit | 930 ps | 897 ps |
+|---|---|---|---|
+| flat timing, crossing setup and hold at SS | 0 ps | +8.9 ps, +7.0 ps | +7.9 ps, +6.8 ps |
+| flat timing, worst hold at FF | 0 ps | **-5.6 ps** (`u_lane3` to the readout chain) | **-5.5 ps** |
+| flat timing, worst setup (an ingest port path) | 0 ps | **-0.12 ps** | **-0.35 ps** |
+| steering skew by lane, SS / FF | 5% of the period | 14.8 / 23.4 ps | 14.8 / 23.5 ps |
+| return skew by lane, SS / FF | 5% of the period | 24.4 / 31.5 ps | 24.2 / 30.4 ps |
+| sign-off, `silverfish` | SIGNOFF PASS | **fails** hold at FF (-5.9 ps, ingest inputs) and port-register skew (76.6 ps at SS) | see `runs/flat_timing.rst` |
+| instances the 897 ps rounds touch | at most 4% | | 62 (0.46%) |
+| scan shift through every chain | every chain | pass | not run |
+
+`signoff/pending` lists these misses. Release 1.0 is the design of record until a clean-checkout
+run of main passes.
+
+Release 1.0 figures, all from the release run:
+
 | target (specification) | limit | base, 930 ps | ECO revision, 897 ps |
 |---|---|---|---|
 | cycles per snapshot per lane, all lanes busy | at most 65,536 | 65,536 | 65,536 |
@@ -68,21 +91,18 @@ revisions, the floorplan, scan and SLVT check, macro power, and the ECO instance
 
 What is open:
 
-- Flat timing (`runs/flat_timing.rst`, `signoff/pending`). The sign-off runs time the top on the
-  lanes' Liberty views, and the project's flat run of both netlists fails: -33.8 ps of setup at
-  SS on the beat bus into `u_lane3`, -12.0 ps of hold at SS from the lanes' configuration read
-  data into `u_config_bus.g_return`, and a skew from the lanes' outputs to the top's registers of
-  104.9 ps at SS and 76.8 ps at FF against 46.5 ps (-32.4 ps, -11.5 ps and 104.8 ps at 897 ps).
-  The skew comes from the return registers of `u_config_bus.g_return[3]`, `[4]` and `[7]`. Each of those gates clocks 33 registers
-  spread along a strip 118 um long; the tree builder leaves 17 of them over 59 um on each leaf,
-  and the buffers that the tree stage then adds for clock-pin slew put part of the registers one
-  or two stages behind the rest. Three routed attempts (a design-wide transition limit, slew
-  buffers with the free registers moved to the latest gate, clock balance in the first ECO
-  round) and one at the tree stage (smaller leaf clusters, which the tree builder ignored, and
-  a buffer for each 30 um run, which cut the spread inside a gate to 14 to 22 ps but moved the
-  long gates 32 ps late at SS) have not closed it. The next step is a star with equal wire to
-  each run, or an H-split of each strip with matched buffers, and then a new top through
-  routing and ECO.
+- Flat timing (`runs/flat_timing.rst`, `signoff/pending`). On release 1.0 it fails: -33.8 ps of
+  setup at SS on the beat bus into `u_lane3`, -12.0 ps of hold at SS from the lanes'
+  configuration read data into `u_config_bus.g_return`, and a return skew of 104.9 ps at SS and
+  76.8 ps at FF against 46.5 ps (-32.4 ps, -11.5 ps and 104.8 ps at 897 ps). The record splits
+  that gap into its terms: the lanes' views left out the derates and the input slew in their
+  input checks (47 ps of setup on the routed path of record), and an output arc cannot carry the
+  lane's early path (20 to 33 ps of hold). Top 15 fixes the views, carries the hold term as a
+  margin, and fences the return gates, which took both skews under 32 ps. It still fails flat
+  timing by -5.6 ps of hold at FF on one readout path, which the ECO rounds reported as met on
+  the views while the final database reads it 33 ps lower (not traced yet), and by -0.35 ps of
+  setup on an ingest port path. Its own sign-off fails hold at FF on 16 ingest inputs and the
+  port-register skew of two registers.
 - The lane has 45,255 cells against the estimate of 26,000, and `PROCESSORS` stays at 4,
   because P = 3 misses the throughput target (`runs/synthesis.rst`).
 - Surviving mutants that no port shows are explained in `runs/mutants.rst`.
@@ -142,7 +162,8 @@ database); and the top's synthesis with the lane as a black box and `signoff run
 that netlist. The top's early run then judges no path into the lanes, since it has no lane
 Liberty view. `make ci` (`.ci/run`) from a fresh clone of the release commit `a4c2b33`, with
 `HOME` an empty folder, passed all 8 steps in 430 s on a new machine while the release run's lane
-flow ran beside it, and one of `ddd910b` in 488 s (`runs/release.rst`). The longest branch is
+flow ran beside it, one of `ddd910b` in 488 s (`runs/release.rst`), and one of `a4b738f` in 535 s
+beside the top's routing. The longest branch is
 the lane's global placement.
 
 Other targets:
