@@ -81,9 +81,27 @@ proc hold_misses {} {
         dict set endpoints $name [list $pin $slack $from_port]
       }
     }
+    # Where paths from a macro have the higher target, the 500 worst paths under it fill with
+    # other endpoints that meet their own target: at the top, 3,922 endpoints lay under 46.9 ps
+    # at FF and a lane-launched one ranked 760th, so it was never repaired. Those paths are
+    # searched from the macros on their own.
+    if {$::macro_hold_target > $::hold_target && [llength $::eco_macros]} {
+      foreach path [find_timing_paths -path_delay min -corner $corner -from $::eco_macros \
+          -slack_max $::macro_hold_target -group_path_count 5000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {![dict exists $endpoints $name] || $slack < [lindex [dict get $endpoints $name] 1]} {
+          dict set endpoints $name [list $pin $slack 2]
+        }
+      }
+    }
   }
   return $endpoints
 }
+set ::eco_macros [lmap cell [get_cells *] {
+  expr {[[sta::sta_to_db_inst $cell] getMaster] ne "NULL" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? $cell : [continue]}
+}]
 
 set summary [open $::env(REPORTS_DIR)/eco_rounds.txt a]
 proc timing_summary {summary tag} {
