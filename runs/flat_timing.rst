@@ -511,8 +511,13 @@ SS and 19.6 to 20.8 ps at FF, inside the margins that the views carry (43.9 and 
 hold miss is not in the margin, then, but in the rounds: the ECO rounds reported every path
 that a lane launches at or above their target of 46.9 ps but two return registers, and the final
 database reads 30.4 and 14.0 ps at FF on the same views. A session with both corners loaded, as
-the rounds have, reads the same 30.43 and 13.99 ps, so the corners do not mix. Where the rounds
-and the final report part was not traced.
+the rounds have, reads the same 30.43 and 13.99 ps, so the corners do not mix. The rounds list hold misses from
+the 500 worst paths under the higher of their targets, and at FF 3,922 endpoints lay under
+46.9 ps, nearly all of them top paths that meet their own 3 ps target. 444 endpoints launched by
+a lane were under 46.9 ps, and ``chain_data_q[217]`` ranked 760th at 13.99 ps, so the rounds
+never saw it (an ``openroad`` query on the final database). A search from the eight lane
+instances alone returned all 444 in 6 s. ``flow/common/eco.tcl`` now adds that search wherever
+the macro target is the higher one.
 
 Sign-off of the routed top on the views (``signoff run signoff/silverfish.toml``) fails two
 checks:

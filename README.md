@@ -99,9 +99,9 @@ What is open:
   input checks (47 ps of setup on the routed path of record), and an output arc cannot carry the
   lane's early path (20 to 33 ps of hold). Top 15 fixes the views, carries the hold term as a
   margin, and fences the return gates, which took both skews under 32 ps. It still fails flat
-  timing by -5.6 ps of hold at FF on one readout path, which the ECO rounds reported as met on
-  the views while the final database reads it 33 ps lower (not traced yet), and by -0.35 ps of
-  setup on an ingest port path. Its own sign-off fails hold at FF on 16 ingest inputs and the
+  timing by -5.6 ps of hold at FF on one readout path, which the ECO rounds never saw because
+  they searched only the 500 worst paths under their targets (`flow/common/eco.tcl` now searches
+  the lanes' paths on their own), and by -0.35 ps of setup on an ingest port path. Its own sign-off fails hold at FF on 16 ingest inputs and the
   port-register skew of two registers.
 - The lane has 45,255 cells against the estimate of 26,000, and `PROCESSORS` stays at 4,
   because P = 3 misses the throughput target (`runs/synthesis.rst`).
