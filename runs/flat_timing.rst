@@ -526,7 +526,14 @@ checks:
   ``u_ingest.ing_data_q[9]``), which the rounds left at -1.9 ps on their own figures, because
   each delay cell cost more than the 13 ps of setup that those paths have at SS
 - port-register skew at SS (76.6 ps) and TT (51.4 ps) against 46.5 ps: two registers,
-  ``u_registers.access_addr_q[11]`` the worst, 77 ps ahead of the port registers' mean
+  ``u_registers.access_addr_q[11]`` the worst, 77 ps ahead of the port registers' mean. They
+  hang on ``clone_1_clk_leaf_buf_6``, a copy of a leaf buffer that repair made at the tree
+  stage, ahead of the leaf's delay stages. The tuning and the clock balance find a register's
+  leaf by the name of its buffer, so the copy's 10 registers fell into no group (the tree stage
+  printed them as a group without a name, 12.6 ps early at SS) and were never tuned. Both
+  scripts now take such a copy as a leaf of its own. On the tree stage run again with that
+  change, the copy got one delay stage and ended 10.2 ps early at SS and 6.5 ps late at FF, and
+  the top's 170 port registers spread over 25.5 ps at SS; this tree has not been routed
 
 The hold buffers of top 15 at 930 ps are 1,677 from the tree stage, 104 from global route and
 165 from the ECO rounds, 1,946 in all, against top 14's 2,569. Most of them, 1,120, sit between

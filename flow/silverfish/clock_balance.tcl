@@ -25,7 +25,7 @@ proc balance_place {iterm} {
     if {$driver eq ""} {
       break
     }
-    if {[regexp {^clk_leaf_(free_)?buf_} [$driver getName]]} {
+    if {[regexp {^(clone_\d+_)?clk_leaf_(free_)?buf_} [$driver getName]]} {
       return [list [$driver getName] $gate]
     }
     if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} {

@@ -145,7 +145,7 @@ proc register_place {iterm} {
     if {$driver eq ""} {
       break
     }
-    if {[regexp {^clk_leaf_(free_)?buf_} [$driver getName]]} {
+    if {[regexp {^(clone_\d+_)?clk_leaf_(free_)?buf_} [$driver getName]]} {
       return [list [$driver getName] $gate]
     }
     if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} {
@@ -389,7 +389,7 @@ dict for {free gates} $leaf_gates {
 # ahead of all leaves brings the latest leaf to the lanes first, so that each leaf then needs
 # only its own difference.
 proc leaf_groups {means} {
-  return [lmap group [dict keys $means] {expr {[regexp {^clk_leaf_(free_)?buf_} $group] ? $group : [continue]}}]
+  return [lmap group [dict keys $means] {expr {[regexp {^(clone_\d+_)?clk_leaf_(free_)?buf_} $group] ? $group : [continue]}}]
 }
 proc latest_leaf_error {} {
   set means [register_means]
@@ -423,6 +423,12 @@ proc leaf_error {group} {
 foreach group [leaf_groups $means] {
   # The leaf buffer moves free registers and gates together.
   set leaf [string map {clk_leaf_free_buf_ clk_leaf_buf_} $group]
+  # A copy of a leaf buffer that repair made hangs ahead of the leaf's own stages, so it is
+  # tuned as a leaf of its own. On top 15 one such copy clocked 10 port registers, untuned, that
+  # came out of routing 77 ps ahead of the port registers' mean.
+  if {[get_cells -quiet $leaf] eq ""} {
+    set leaf $group
+  }
   lassign [tune_stages [get_pins $leaf/A] [list leaf_error $group]] count errors
   utl::info FLW 938 [format "Clock tree: %d delay stages before %s, %+.1f ps SS, %+.1f ps FF from the leaf target." \
     $count $leaf [dict get $errors slow] [dict get $errors fast]]
