@@ -563,3 +563,8 @@ margin under 5% of 897 ps at both corners on the frozen tree. The 897 ps rounds 
 13,612 base instances (0.46%, ``make eco-count-top``: 8 resized, 53 threshold swaps, one added),
 and the largest move was 1.2 um. Scan shift through all 35 chains passed on the 930 ps databases
 of top 15 (``make scan-shift``, 20 min); it was not run on the 897 ps ones.
+
+``signoff run signoff/silverfish-eco.toml`` on the 897 ps databases fails slack on the same
+ingest inputs, now both ways (setup -3.5 ps at SS on ``ing_data[9]``, hold -8.3 ps at FF on
+``ing_data[53]``), and the port-register skew of the same two registers (76.6 ps against
+44.85 ps), which the frozen tree keeps.
