@@ -33,7 +33,7 @@ with the make targets at `a4b738f` (not one clean-checkout `make signoff`), top 
 | flat timing, worst setup (an ingest port path) | 0 ps | **-0.12 ps** | **-0.35 ps** |
 | steering skew by lane, SS / FF | 5% of the period | 14.8 / 23.4 ps | 14.8 / 23.5 ps |
 | return skew by lane, SS / FF | 5% of the period | 24.4 / 31.5 ps | 24.2 / 30.4 ps |
-| sign-off, `silverfish` and `silverfish-eco` | SIGNOFF PASS | **fails** hold at FF (-5.9 ps, ingest inputs) and port-register skew (76.6 ps at SS); every other check passes | **fails** the ingest inputs both ways (-3.5 ps setup at SS, -8.3 ps hold at FF) and the same port-register skew |
+| sign-off, `silverfish` and `silverfish-eco` | SIGNOFF PASS | **fails** hold at FF (-5.9 ps, ingest inputs) and port-register skew (76.6 ps at SS); the record check failed on the new cell area and wire length, which `runs/signoff.csv` now holds, and every other check passes | **fails** the ingest inputs both ways (-3.5 ps setup at SS, -8.3 ps hold at FF) and the same port-register skew |
 | instances the 897 ps rounds touch | at most 4% | | 62 (0.46%) |
 | scan shift through every chain | every chain | pass | not run |
 
