@@ -166,7 +166,7 @@ marked as not run.
        897 ps rounds leave the tree as it is, and the ECO revision's sign-off holds the tree to
        the base in its frozen table.
      - ``signoff run signoff/silverfish-eco.toml`` (frozen check)
-     - not run yet on top 15
+     - the frozen check passes on top 15's 897 ps revision
    * - T4
      - A fence admits only its own cells. The tree builder's buffers for a gate's 33 sinks, and
        any hold buffers on the short read-data nets, must stand outside the box, so those nets
