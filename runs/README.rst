@@ -281,3 +281,13 @@ run.
      - not run
      - 225,649 die
      - ``flat_timing.rst``
+   * - top 15 930 trial
+     - 2289645
+     - 930 ps ECO rounds again on top 15's base with the hold search from the lanes, in a variant of their own; flat timing PASS in func mode, skews by lane at most 31.1 ps; shift, 897 ps and sign-off not run
+     - +0.26 (flat), +0.9 (rounds)
+     - 0 (flat)
+     - +2.34 (flat, FF)
+     - 0
+     - not run
+     - 225,649 die
+     - ``flat_timing.rst``

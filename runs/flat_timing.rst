@@ -568,3 +568,25 @@ of top 15 (``make scan-shift``, 20 min); it was not run on the 897 ps ones.
 ingest inputs, now both ways (setup -3.5 ps at SS on ``ing_data[9]``, hold -8.3 ps at FF on
 ``ing_data[53]``), and the port-register skew of the same two registers (76.6 ps against
 44.85 ps), which the frozen tree keeps.
+
+Trial: ECO rounds with the search from the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 930 ps rounds ran again on top 15's finished base with ``flow/common/eco.tcl`` at
+``2289645``, in a flow variant of their own (``ecotest``, the same settings as ``make top-eco``,
+62 min on 8 threads beside two sign-off runs). Round 1 now found 530 hold endpoints under target
+(149 before), and the rounds put in 520, 255 and 142 delay cells and ended at +0.9 ps of setup at
+SS and -0.6 ps of hold at FF on the views, with 22 endpoints under target. Flat timing, func
+mode only::
+
+    slow func at 930 ps: setup 0.26 ps, hold 25.11 ps, TNS 0.00 ps, crossing setup 10.83 ps
+      (u_ingest.beat_data[50]$_DFF_P_ -> u_lane7/vin_data_port_q[50]$_DFF_P_), crossing hold 40.83 ps
+      steering skew 14.72 ps (steer_to_u_lane5), return skew 25.9 ps (u_lane3, u_lane7)
+    fast func at 930 ps: setup 122.67 ps, hold 2.34 ps, crossing hold 11.49 ps
+      (u_config_bus.lane_cfg_req[5]$_SDFF_PN0_ -> u_lane5/cfg_req_port_q$_SDFF_PN0_),
+      steering skew 23.41 ps (steer_to_u_lane5), return skew 31.1 ps (u_lane0)
+    flat timing 6_final: PASS
+
+That is the first flat timing pass at 930 ps. It is a trial only: shift mode, the 897 ps rounds on
+this result, its sign-off and the tree change for the port registers were not run on it, and
+the base it starts from still carries the untuned leaf copy.

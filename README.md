@@ -37,8 +37,11 @@ with the make targets at `a4b738f` (not one clean-checkout `make signoff`), top 
 | instances the 897 ps rounds touch | at most 4% | | 62 (0.46%) |
 | scan shift through every chain | every chain | pass | not run |
 
-`signoff/pending` lists these misses. Release 1.0 is the design of record until a clean-checkout
-run of main passes.
+`signoff/pending` lists these misses. A trial of the 930 ps ECO rounds with the corrected hold
+search (`2289645`, in a flow variant of its own) then passed flat timing in func mode: setup
++0.26 ps at SS, hold +2.34 ps at FF, skews by lane at most 31.1 ps (`runs/flat_timing.rst`).
+Shift mode, the 897 ps rounds and sign-off were not run on it. Release 1.0 is the design of
+record until a clean-checkout run of main passes.
 
 Release 1.0 figures, all from the release run:
 
