@@ -112,9 +112,10 @@ What is open:
 - Paths through the SRAMs rest on their typical-only views, so slack on those paths and the
   SRAMs' power are estimates.
 
-Every figure of the four sign-off reports equals the stage-by-stage record of earlier commits
-(`runs/signoff.csv`), and the ECO rounds printed the same figures and touched the same
-instances (`runs/release.rst`).
+Every figure of the release run's four sign-off reports equals the stage-by-stage record of
+earlier commits (`runs/signoff.csv` at `a4c2b33`; on main the file now holds top 15's cell area
+and wire length), and the ECO rounds printed the same figures and touched the same instances
+(`runs/release.rst`).
 
 The project's own checks, each with a self-test that breaks its input and sees it fail:
 `scripts/check_floorplan.py` (floorplan, scan and SLVT targets; passes on the placed and final
