@@ -590,3 +590,7 @@ mode only::
 That is the first flat timing pass at 930 ps. It is a trial only: shift mode, the 897 ps rounds on
 this result, its sign-off and the tree change for the port registers were not run on it, and
 the base it starts from still carries the untuned leaf copy.
+
+``make flat-timing-selftest`` ran on top 15's 930 ps databases after the judge moved to register
+pairs, and passed: each broken input failed the check, the skew limit among them
+(``self-test skew limit 12.19 ps at a period of 243.8 ps: check failed``).

@@ -166,8 +166,8 @@ database); and the top's synthesis with the lane as a black box and `signoff run
 that netlist. The top's early run then judges no path into the lanes, since it has no lane
 Liberty view. `make ci` (`.ci/run`) from a fresh clone of the release commit `a4c2b33`, with
 `HOME` an empty folder, passed all 8 steps in 430 s on a new machine while the release run's lane
-flow ran beside it, one of `ddd910b` in 488 s (`runs/release.rst`), and one of `a4b738f` in 535 s
-beside the top's routing. The longest branch is
+flow ran beside it, one of `ddd910b` in 488 s (`runs/release.rst`), one of `a4b738f` in 535 s
+beside the top's routing, and one of `62e7c04` in 625 s beside a flat timing self-test. The longest branch is
 the lane's global placement.
 
 Other targets:
