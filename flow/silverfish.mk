@@ -160,7 +160,7 @@ top_eco_orfs = $(TOP_ORFS) FLOW_VARIANT=$(1) \
 	ADDITIONAL_GDS=$(abspath $(2)/6_final.gds) \
 	ECO_MACRO_HOLD_TARGET=$$(cat $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_target) \
 	$(TOP_ECO_TARGETS)
-TOP_ECO_TARGETS = ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 \
+TOP_ECO_TARGETS = ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 ECO_PORT_WINDOW=1 \
 	ECO_SETUP_TARGET=2.0
 
 # $(1) variant, $(2) start folder, $(3) constraints for the rounds, $(4) lane results folder,

@@ -284,16 +284,148 @@ proc remove_stage {pin} {
   odb::dbNet_destroy $net
 }
 
+# PORT WINDOWS
+# An input port's path has its setup at SS and its hold at FF between the same budgets, and the
+# port budgets count from the mean register, with no common clock path to credit the derates
+# against. On top 15 the ingest inputs had 186 ps for their data at SS and needed 79 ps at FF,
+# a ratio of 2.37, while the chain of RVT hold buffers on them ran 2.54 (-5.9 ps of hold at FF
+# with +1.4 ps of setup at SS). SLVT buffers drift least between the corners (Liberty: BUFx2
+# 1.89 times slower at SS than at FF in RVT, 1.63 in SLVT). Such an endpoint has the buffers of
+# its chain, each with one load, swapped to their SLVT twin, which needs no new wires, and then
+# SLVT buffers added at its pin while hold misses its target and setup keeps 3 ps at SS. If
+# that gains no hold, the endpoint is left as it was.
+proc slvt_twin {master_name} {
+  if {![regexp {^(BUFx\w+|HB\w+)_ASAP7_75t_(R|L)$} $master_name -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" ? "" : [$twin getName]}]
+}
+
+# The buffers from the pin back towards its input port, each driving one load and no port.
+proc window_chain {pin} {
+  set chain {}
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      break
+    }
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } elseif {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} {
+      break
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+    if {[slvt_twin [[$inst getMaster] getName]] ne "" || [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      lappend chain $inst
+    } else {
+      break
+    }
+  }
+  return $chain
+}
+
+proc window_slacks {pin} {
+  set setup [endpoint_slack $pin max slow]
+  set hold [expr {min([endpoint_slack $pin min slow], [endpoint_slack $pin min fast],
+    [endpoint_slack $pin min typ])}]
+  return [list $setup $hold]
+}
+
+# Returns {swapped added hold_before hold_after setup_before setup_after}, or "" where the
+# endpoint is left as it was.
+proc port_window {pin target round} {
+  lassign [window_slacks $pin] setup_before hold_before
+  set swapped {}
+  foreach inst [window_chain $pin] {
+    set master [[$inst getMaster] getName]
+    set twin [slvt_twin $master]
+    if {$twin eq ""} {
+      continue
+    }
+    if {[$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+      dict set swapped [$inst getName] $master
+    }
+  }
+  set added 0
+  lassign [window_slacks $pin] setup hold
+  while {$hold < $target && $added < 16} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name eco${round}_window \
+      -net_name eco${round}_window_net
+    lassign [window_slacks $pin] setup_next hold_next
+    if {$setup_next < 3.0} {
+      remove_stage $pin
+      break
+    }
+    set setup $setup_next
+    set hold $hold_next
+    incr added
+  }
+  if {$hold < $hold_before + 0.5} {
+    for {set count 0} {$count < $added} {incr count} {
+      remove_stage $pin
+    }
+    set block [ord::get_db_block]
+    dict for {name master} $swapped {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    return ""
+  }
+  return [list [dict size $swapped] $added $hold_before $hold $setup_before $setup]
+}
+
 # Hold endpoints that repair leaves (RSZ-0064) get one delay cell at the pin a round. Each cell
 # is judged in place at every corner: the slowest of three Vt that lifts hold to its target and
-# keeps 3 ps of setup at SS stays, else the slowest that keeps the setup, else none.
+# keeps 3 ps of setup at SS stays, else the slowest that keeps the setup, else none. With
+# ECO_PORT_WINDOW set (the top), an endpoint of an input port that no single cell brings to its
+# target takes the port window instead. The lane leaves it unset, and its rounds run as before.
+set port_windows [env_or ECO_PORT_WINDOW 0]
 set delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set added 0
 set left 0
+set windows 0
 dict for {name endpoint} [expr {$edits_only ? {} : [hold_misses]}] {
   lassign $endpoint pin hold_slack from_port
   set target [lindex [list $::hold_target $::port_hold_target $::macro_hold_target] $from_port]
   set setup_before [endpoint_slack $pin max slow]
+  if {$port_windows && $from_port == 1 && $setup_before ne ""} {
+    set single_cell 0
+    if {$setup_before >= 8.0} {
+      foreach cell $delay_cells {
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco${round}_hold \
+          -net_name eco${round}_hold_net
+        lassign [window_slacks $pin] setup_after hold_after
+        remove_stage $pin
+        if {$setup_after >= 3.0 && $hold_after >= $target} {
+          set single_cell 1
+          break
+        }
+      }
+    }
+    if {!$single_cell} {
+      set window [port_window $pin $target $round]
+      if {$window ne ""} {
+        lassign $window swapped window_cells hold_before hold_after setup_from setup_after
+        utl::info FLW 958 [format "ECO round %d: port window at %s, %d buffers to SLVT and %d SLVT buffers added, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+          $round $name $swapped $window_cells $hold_before $hold_after $setup_from $setup_after]
+        incr windows
+        incr added $window_cells
+        continue
+      }
+    }
+  }
   if {$setup_before eq "" || $setup_before < 8.0} {
     utl::warn FLW 953 "ECO round $round: hold $hold_slack ps at $name left, setup $setup_before ps"
     incr left
@@ -334,7 +466,7 @@ dict for {name endpoint} [expr {$edits_only ? {} : [hold_misses]}] {
     $round $cell $name $hold_slack $hold_after $setup_before $setup_after]
   incr added
 }
-utl::info FLW 954 "ECO round $round: $added delay cells at hold endpoints, $left endpoints left."
+utl::info FLW 954 "ECO round $round: $added delay cells at hold endpoints, $windows port windows, $left endpoints left."
 
 # LEGALIZATION
 # Only new and resized cells move: the rest are locked around legalization.
