@@ -37,11 +37,20 @@ with the make targets at `a4b738f` (not one clean-checkout `make signoff`), top 
 | instances the 897 ps rounds touch | at most 4% | | 62 (0.46%) |
 | scan shift through every chain | every chain | pass | not run |
 
-`signoff/pending` lists these misses. A trial of the 930 ps ECO rounds with the corrected hold
-search (`2289645`, in a flow variant of its own) then passed flat timing in func mode: setup
-+0.26 ps at SS, hold +2.34 ps at FF, skews by lane at most 31.1 ps (`runs/flat_timing.rst`).
-Shift mode, the 897 ps rounds and sign-off were not run on it. Release 1.0 is the design of
-record until a clean-checkout run of main passes.
+A trial of the 930 ps ECO rounds with the corrected hold search (`2289645`, in a flow variant
+of its own) then passed flat timing in func mode: setup +0.26 ps at SS, hold +2.34 ps at FF,
+skews by lane at most 31.1 ps (`runs/flat_timing.rst`). Shift mode, the 897 ps rounds and
+sign-off were not run on it. Release 1.0 is the design of record until a clean-checkout run of
+main passes.
+
+**Top 16, a candidate for release 1.1, not yet measured.** `1bc054f` adds port windows to the
+top's ECO rounds: an ingest input whose hold no single delay cell can mend without breaking
+setup has its chain of hold buffers swapped to SLVT, which drifts least between SS and FF, and
+SLVT buffers added (`flow/common/eco.tcl`). Top 16 is that change and the leaf-copy tuning of
+`1f3bc81` on a new clock tree. The commit after it takes the misses above out of
+`signoff/pending`, since a clean-checkout `make signoff SIGNOFF_FLAGS=--release` of it decides
+them: until that run's figures stand here, the table above is the latest on record, and its
+misses stand although the file no longer lists them.
 
 Release 1.0 figures, all from the release run:
 
