@@ -292,8 +292,11 @@ proc remove_stage {pin} {
 # with +1.4 ps of setup at SS). SLVT buffers drift least between the corners (Liberty: BUFx2
 # 1.89 times slower at SS than at FF in RVT, 1.63 in SLVT). Such an endpoint has the buffers of
 # its chain, each with one load, swapped to their SLVT twin, which needs no new wires, and then
-# SLVT buffers added at its pin while hold misses its target and setup keeps 3 ps at SS. If
-# that gains no hold, the endpoint is left as it was.
+# SLVT buffers added at its pin while hold misses its target and setup keeps the window's floor
+# at SS. If that gains no hold, the endpoint is left as it was. The floor is 8 ps, since on the
+# trial round the routed setup of such endpoints came out up to 6.8 ps below the round's
+# estimate (ing_data_q[24]: 7.7 ps estimated, 0.9 ps in a sign-off session at SS).
+set ::window_setup_floor [env_or ECO_WINDOW_SETUP_FLOOR 8.0]
 proc slvt_twin {master_name} {
   if {![regexp {^(BUFx\w+|HB\w+)_ASAP7_75t_(R|L)$} $master_name -> base]} {
     return ""
@@ -365,7 +368,7 @@ proc port_window {pin target round} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name eco${round}_window \
       -net_name eco${round}_window_net
     lassign [window_slacks $pin] setup_next hold_next
-    if {$setup_next < 3.0} {
+    if {$setup_next < $::window_setup_floor} {
       remove_stage $pin
       break
     }
@@ -386,11 +389,86 @@ proc port_window {pin target round} {
   return [list [dict size $swapped] $added $hold_before $hold $setup_before $setup]
 }
 
+# The other side of the window: an input-port endpoint whose setup at SS is under the floor
+# takes delay out of its chain while its hold keeps its target, one step at a time: first an
+# RVT or LVT buffer of the chain to SLVT, then the chain's buffer nearest the pin out, never the
+# port's own input buffer. A step that would put hold under its target is undone, and the
+# endpoint is left there. The 897 ps rounds start from the 930 ps windows with 11.6 ps less of
+# input budget, and repair cannot take buffers out.
+proc port_window_setup {pin target} {
+  lassign [window_slacks $pin] setup_before hold_before
+  set setup $setup_before
+  set hold $hold_before
+  set swaps 0
+  set removed 0
+  for {set step 0} {$step < 16 && $setup < $::window_setup_floor} {incr step} {
+    set chain [window_chain $pin]
+    set undo ""
+    foreach inst $chain {
+      set master [[$inst getMaster] getName]
+      set twin [slvt_twin $master]
+      if {$twin ne "" && [$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+        set undo [list swap [$inst getName] $master]
+        break
+      }
+    }
+    if {$undo eq ""} {
+      if {[llength $chain] < 2} {
+        break
+      }
+      set undo [list insert [[[lindex $chain 0] getMaster] getName]]
+      remove_stage $pin
+    }
+    lassign [window_slacks $pin] setup_next hold_next
+    if {$hold_next < $target} {
+      if {[lindex $undo 0] eq "swap"} {
+        [[ord::get_db_block] findInst [lindex $undo 1]] swapMaster [[ord::get_db] findMaster [lindex $undo 2]]
+      } else {
+        insert_buffer -buffer_cell [lindex $undo 1] -load_pins $pin -buffer_name eco${::round}_window \
+          -net_name eco${::round}_window_net
+      }
+      break
+    }
+    if {[lindex $undo 0] eq "swap"} {
+      incr swaps
+    } else {
+      incr removed
+    }
+    set setup $setup_next
+    set hold $hold_next
+  }
+  if {$swaps + $removed == 0} {
+    return ""
+  }
+  return [list $swaps $removed $setup_before $setup $hold_before $hold]
+}
+
+if {!$edits_only && [env_or ECO_PORT_WINDOW 0]} {
+  set window_setups 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::window_setup_floor \
+      -group_path_count 500 -endpoint_path_count 1] {
+    if {![[get_property $path startpoint] is_top_level_port]} {
+      continue
+    }
+    set pin [get_property $path endpoint]
+    set window [port_window_setup $pin $::port_hold_target]
+    if {$window eq ""} {
+      continue
+    }
+    lassign $window swaps removed setup_from setup_to hold_from hold_to
+    utl::info FLW 959 [format "ECO round %d: port window at %s for setup, %d buffers to SLVT and %d out, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      $round [get_full_name $pin] $swaps $removed $setup_from $setup_to $hold_from $hold_to]
+    incr window_setups
+  }
+  utl::info FLW 960 "ECO round $round: $window_setups port windows opened for setup."
+}
+
 # Hold endpoints that repair leaves (RSZ-0064) get one delay cell at the pin a round. Each cell
 # is judged in place at every corner: the slowest of three Vt that lifts hold to its target and
 # keeps 3 ps of setup at SS stays, else the slowest that keeps the setup, else none. With
-# ECO_PORT_WINDOW set (the top), an endpoint of an input port that no single cell brings to its
-# target takes the port window instead. The lane leaves it unset, and its rounds run as before.
+# ECO_PORT_WINDOW set (the top), an endpoint of an input port takes one cell only where it keeps
+# the window's setup floor, and else the port window. The lane leaves the setting unset, and its
+# rounds run as before.
 set port_windows [env_or ECO_PORT_WINDOW 0]
 set delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set added 0
@@ -401,29 +479,35 @@ dict for {name endpoint} [expr {$edits_only ? {} : [hold_misses]}] {
   set target [lindex [list $::hold_target $::port_hold_target $::macro_hold_target] $from_port]
   set setup_before [endpoint_slack $pin max slow]
   if {$port_windows && $from_port == 1 && $setup_before ne ""} {
+    # One delay cell serves where it keeps the window's setup floor, as the setup side of the
+    # window would take out again a cell that left less.
     set single_cell 0
-    if {$setup_before >= 8.0} {
+    if {$setup_before >= $::window_setup_floor} {
       foreach cell $delay_cells {
         insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco${round}_hold \
           -net_name eco${round}_hold_net
         lassign [window_slacks $pin] setup_after hold_after
-        remove_stage $pin
-        if {$setup_after >= 3.0 && $hold_after >= $target} {
+        if {$setup_after >= $::window_setup_floor && $hold_after >= $target} {
           set single_cell 1
+          utl::info FLW 955 [format "ECO round %d: %s at %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+            $round $cell $name $hold_slack $hold_after $setup_before $setup_after]
+          incr added
           break
         }
+        remove_stage $pin
       }
     }
-    if {!$single_cell} {
-      set window [port_window $pin $target $round]
-      if {$window ne ""} {
-        lassign $window swapped window_cells hold_before hold_after setup_from setup_after
-        utl::info FLW 958 [format "ECO round %d: port window at %s, %d buffers to SLVT and %d SLVT buffers added, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
-          $round $name $swapped $window_cells $hold_before $hold_after $setup_from $setup_after]
-        incr windows
-        incr added $window_cells
-        continue
-      }
+    if {$single_cell} {
+      continue
+    }
+    set window [port_window $pin $target $round]
+    if {$window ne ""} {
+      lassign $window swapped window_cells hold_before hold_after setup_from setup_after
+      utl::info FLW 958 [format "ECO round %d: port window at %s, %d buffers to SLVT and %d SLVT buffers added, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+        $round $name $swapped $window_cells $hold_before $hold_after $setup_from $setup_after]
+      incr windows
+      incr added $window_cells
+      continue
     }
   }
   if {$setup_before eq "" || $setup_before < 8.0} {
