@@ -585,6 +585,15 @@ the period in the ECO revision, except the APB and shift budgets, whose clocks d
 The ingest budget of 35% of the period from pin to in_reg leaves no room for logic. We place in_reg
 at the west pins. The same 35% is all that ``credit_q`` has to reach its pin.
 
+The ingest inputs' hold at FF and setup at SS then bound the same short path from both sides,
+since the port budgets count from the mean register and the derates on the two clock paths
+share no common part to credit. On top 15 at 930 ps the path had 186 ps of data delay to spend
+at SS and needed 79 ps at FF, a ratio of 2.37, while its chain of RVT hold buffers ran 2.54.
+SLVT buffers run the ratio lowest (1.63 for BUFx2 in Liberty, against 1.89 in RVT), so the top's
+ECO rounds keep each ingest chain in SLVT and hold it between 3 ps of hold at FF and 8 ps of setup
+at SS (port windows, ``flow/common/eco.tcl``). At 897 ps the window is 11.5 ps narrower, and the
+rounds take buffers out again where setup needs it.
+
 Every lane port is registered within a few microns of its pin, so a cycle that crosses the level
 boundary is almost all wire at the top. We give the top 75% and the lane 25% of each such cycle.
 The lane's constraints set 75% of the period as input and output delay on every lane port but
