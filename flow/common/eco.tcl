@@ -443,14 +443,19 @@ proc port_window_setup {pin target} {
   return [list $swaps $removed $setup_before $setup $hold_before $hold]
 }
 
+# The endpoints are listed before any edit: a path that an earlier search found is
+# freed by a later one, and reading it after the edits stopped the session (signal 11 in
+# sta::Properties::getProperty).
 if {!$edits_only && [env_or ECO_PORT_WINDOW 0]} {
   set window_setups 0
+  set window_pins {}
   foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::window_setup_floor \
       -group_path_count 500 -endpoint_path_count 1] {
-    if {![[get_property $path startpoint] is_top_level_port]} {
-      continue
+    if {[[get_property $path startpoint] is_top_level_port]} {
+      lappend window_pins [get_property $path endpoint]
     }
-    set pin [get_property $path endpoint]
+  }
+  foreach pin $window_pins {
     set window [port_window_setup $pin $::port_hold_target]
     if {$window eq ""} {
       continue
