@@ -376,13 +376,43 @@ proc port_window {pin target round} {
     set hold $hold_next
     incr added
   }
+  # Fine steps: where one more buffer would break the floor, the chain's buffers step back from
+  # SLVT to LVT and from LVT to RVT, nearest the pin first, one at a time while hold misses its
+  # target and setup keeps the floor. At 897 ps one SLVT buffer cost 11 to 14 ps of setup at SS
+  # on endpoints that missed hold by 0.1 ps.
+  foreach inst [window_chain $pin] {
+    for {set step 0} {$step < 2 && $hold < $target} {incr step} {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+        break
+      }
+      set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+      if {$slower eq "NULL" || ![$inst swapMaster $slower]} {
+        break
+      }
+      lassign [window_slacks $pin] setup_next hold_next
+      if {$setup_next < $::window_setup_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      if {![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] $master
+      }
+      set setup $setup_next
+      set hold $hold_next
+    }
+  }
   if {$hold < $hold_before + 0.5} {
     for {set count 0} {$count < $added} {incr count} {
       remove_stage $pin
     }
+    # A buffer that the window added and stepped is gone with the others.
     set block [ord::get_db_block]
     dict for {name master} $swapped {
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
     }
     return ""
   }
@@ -508,7 +538,7 @@ dict for {name endpoint} [expr {$edits_only ? {} : [hold_misses]}] {
     set window [port_window $pin $target $round]
     if {$window ne ""} {
       lassign $window swapped window_cells hold_before hold_after setup_from setup_after
-      utl::info FLW 958 [format "ECO round %d: port window at %s, %d buffers to SLVT and %d SLVT buffers added, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+      utl::info FLW 958 [format "ECO round %d: port window at %s, %d chain buffers to another Vt and %d SLVT buffers added, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
         $round $name $swapped $window_cells $hold_before $hold_after $setup_from $setup_after]
       incr windows
       incr added $window_cells
