@@ -292,10 +292,11 @@ proc remove_stage {pin} {
 # with +1.4 ps of setup at SS). SLVT buffers drift least between the corners (Liberty: BUFx2
 # 1.89 times slower at SS than at FF in RVT, 1.63 in SLVT). Such an endpoint has the buffers of
 # its chain, each with one load, swapped to their SLVT twin, which needs no new wires, and then
-# SLVT buffers added at its pin while hold misses its target and setup keeps the window's floor
-# at SS. If that gains no hold, the endpoint is left as it was. The floor is 8 ps, since on the
-# trial round the routed setup of such endpoints came out up to 6.8 ps below the round's
-# estimate (ing_data_q[24]: 7.7 ps estimated, 0.9 ps in a sign-off session at SS).
+# SLVT buffers added at its pin while hold misses its target, each kept only while it raises
+# the smaller margin (window_score). If the window gains nothing, the endpoint is left as it
+# was. The setup floor is 8 ps, since on the trial round the routed setup of such endpoints came
+# out up to 6.8 ps below the round's estimate (ing_data_q[24]: 7.7 ps estimated, 0.9 ps in a
+# sign-off session at SS).
 set ::window_setup_floor [env_or ECO_WINDOW_SETUP_FLOOR 8.0]
 proc slvt_twin {master_name} {
   if {![regexp {^(BUFx\w+|HB\w+)_ASAP7_75t_(R|L)$} $master_name -> base]} {
@@ -347,6 +348,14 @@ proc window_slacks {pin} {
   return [list $setup $hold]
 }
 
+# Where a window cannot give both its setup floor and its hold target, each step has to raise
+# the smaller of the two margins, so that the shortfall is shared. Holding hold to its target
+# first left setup at -0.29 ps in a sign-off session at SS on the trial 897 ps round, with +3.0
+# ps of hold at FF beside it.
+proc window_score {setup hold target} {
+  return [expr {min($setup - $::window_setup_floor, $hold - $target)}]
+}
+
 # Returns {swapped added hold_before hold_after setup_before setup_after}, or "" where the
 # endpoint is left as it was.
 proc port_window {pin target round} {
@@ -368,7 +377,7 @@ proc port_window {pin target round} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name eco${round}_window \
       -net_name eco${round}_window_net
     lassign [window_slacks $pin] setup_next hold_next
-    if {$setup_next < $::window_setup_floor} {
+    if {[window_score $setup_next $hold_next $target] <= [window_score $setup $hold $target]} {
       remove_stage $pin
       break
     }
@@ -391,7 +400,7 @@ proc port_window {pin target round} {
         break
       }
       lassign [window_slacks $pin] setup_next hold_next
-      if {$setup_next < $::window_setup_floor} {
+      if {[window_score $setup_next $hold_next $target] <= [window_score $setup $hold $target]} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         break
       }
@@ -402,7 +411,7 @@ proc port_window {pin target round} {
       set hold $hold_next
     }
   }
-  if {$hold < $hold_before + 0.5} {
+  if {[window_score $setup $hold $target] < [window_score $setup_before $hold_before $target] + 0.5} {
     for {set count 0} {$count < $added} {incr count} {
       remove_stage $pin
     }
@@ -420,11 +429,11 @@ proc port_window {pin target round} {
 }
 
 # The other side of the window: an input-port endpoint whose setup at SS is under the floor
-# takes delay out of its chain while its hold keeps its target, one step at a time: first an
-# RVT or LVT buffer of the chain to SLVT, then the chain's buffer nearest the pin out, never the
-# port's own input buffer. A step that would put hold under its target is undone, and the
-# endpoint is left there. The 897 ps rounds start from the 930 ps windows with 11.6 ps less of
-# input budget, and repair cannot take buffers out.
+# takes delay out of its chain, one step at a time: first an RVT or LVT buffer of the chain to
+# SLVT, then the chain's buffer nearest the pin out, never the port's own input buffer. A step
+# that does not raise the smaller margin is undone, and the endpoint is left there. The 897 ps
+# rounds start from the 930 ps windows with 11.6 ps less of input budget, and repair cannot take
+# buffers out.
 proc port_window_setup {pin target} {
   lassign [window_slacks $pin] setup_before hold_before
   set setup $setup_before
@@ -450,7 +459,7 @@ proc port_window_setup {pin target} {
       remove_stage $pin
     }
     lassign [window_slacks $pin] setup_next hold_next
-    if {$hold_next < $target} {
+    if {[window_score $setup_next $hold_next $target] <= [window_score $setup $hold $target]} {
       if {[lindex $undo 0] eq "swap"} {
         [[ord::get_db_block] findInst [lindex $undo 1]] swapMaster [[ord::get_db] findMaster [lindex $undo 2]]
       } else {
