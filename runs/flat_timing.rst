@@ -594,3 +594,59 @@ the base it starts from still carries the untuned leaf copy.
 ``make flat-timing-selftest`` ran on top 15's 930 ps databases after the judge moved to register
 pairs, and passed: each broken input failed the check, the skew limit among them
 (``self-test skew limit 12.19 ps at a period of 243.8 ps: check failed``).
+
+Top 16: the ingest window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 15's sign-off failed hold at FF on the ingest inputs (``ing_data[9]`` into
+``u_ingest.ing_data_q[9]``, -5.9 ps) with +1.4 ps of setup beside it at SS. A flat session on
+top 15's 930 ps databases (a probe of the clock arrivals, midway between early and late) put the
+ingest registers within -2.6 ps at SS and +5.1 ps at FF of sign-off's mean register (654.4 and
+426.1 ps), so the clock was not the cause. The terms of sign-off's two reports are::
+
+    setup at SS: 930 - 604.5 (input budget) - 30 (uncertainty) - 18.4 (library setup)
+                 - 90.5 (reference register late, ingest register early) = 186.5 ps for the data
+    hold at FF:  8 (uncertainty) + 5.6 (library hold) + 65.1 (ingest register late,
+                 reference register early) = 78.6 ps of data needed
+
+The data path was six BUFx2 hold buffers in RVT and the LVT input buffer, 185.2 ps at SS and
+72.8 ps at FF, a ratio of 2.54 where the window allowed 2.37. The derates on the two clock
+paths (the reference register and the capture register share no part that CRPR could credit)
+take about 90 ps at SS and 65 ps at FF out of the window. Liberty gives BUFx2 1.89 times slower
+at SS than at FF in RVT and 1.63 in SLVT, so the top's ECO rounds now hold each input-port
+endpoint in a port window (``flow/common/eco.tcl``, ``ECO_PORT_WINDOW``): the chain's one-load
+buffers go to SLVT, SLVT buffers are added, and each step stays only if it raises the smaller of
+setup - 8 ps and hold - 3 ps. An endpoint under the setup floor has buffers stepped to SLVT or
+taken out the same way.
+
+Trials on top 15's trial variant (``ecotest``), each one more round on its last database:
+
+======================================  =====================  =====================
+round and script                        views, setup SS /      sign-off sessions,
+                                        hold FF after routing  setup SS / hold FF
+======================================  =====================  =====================
+930 ps, ``1bc054f`` (3 ps floor)        -1.7 / +2.4 ps         +0.89 ps / not run
+897 ps, ``dfddd61`` (setup side)        stopped: signal 11 in  none
+                                        getProperty
+897 ps, ``c9b58f4`` (Vt fine steps)     +2.0 / +1.5 ps         -0.29 ps / +3.01 ps
+897 ps, ``08ecfa5`` (smaller margin)    +1.7 / +0.8 ps         +1.10 ps / +0.51 ps
+897 ps, ``08ecfa5`` with                +1.6 / +0.3 ps         -0.76 ps / -0.05 ps
+``port_window_vt_steps.patch``
+======================================  =====================  =====================
+
+The 930 ps round put 40 windows in: the worst, ``ing_data_q[9]``, went from -4.9 to +5.2 ps of
+hold with setup from 11.0 to 19.6 ps on the round's estimate. Its routed setup came out up to
+6.8 ps under the estimate (``ing_data_q[24]``: 7.7 ps estimated, 0.89 ps in a session at SS
+alone), which set the floor at 8 ps. The crash came from reading paths that the round's own
+edits had freed, and the endpoints are now listed first. The views' figures come from the round's
+three-corner session, whose input reference register is the one nearest the mean at all
+corners, and the sessions' from one corner each, as sign-off runs them.
+
+The last trial adds Vt steps in both directions after the buffers (``runs/port_window_vt_steps.patch``,
+not in the flow) and came out worse in the sign-off sessions (``ing_data_q[9]`` -0.76 ps of
+setup, ``ing_data_q[16]`` -0.05 ps of hold), so ``08ecfa5`` stands. At 897 ps the ingest window
+is about as wide as the difference between the round's three-corner estimate and one-corner
+sign-off (1 to 2 ps), and any script on it passes or misses by that much. A wider window needs
+less derated clock latency at the ingest registers or an earlier ingest clock (about 0.4 ps of
+window for each ps of earlier FF arrival, with the data chain at a ratio of 2), both changes to
+the clock tree that were not made.
