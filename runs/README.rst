@@ -291,3 +291,23 @@ run.
      - not run
      - 225,649 die
      - ``flat_timing.rst``
+   * - top 16 930 preview
+     - 08ecfa5 (round 2 at c9b58f4)
+     - new tree stage (leaf-copy tuning), routed, four ECO rounds at 930 ps with port windows, in ``build/`` beside the release run; flat timing PASS both modes, skews by lane at most 35.0 ps; sign-off slack and clocks PASS (port-register skew within limit)
+     - +2.7 (sign-off), +2.97 (flat)
+     - 0
+     - +2.2 (sign-off, FF), +3.62 (flat, FF)
+     - 0
+     - not run
+     - 225,649 die
+     - ``flat_timing.rst``
+   * - top 16 897 preview
+     - 08ecfa5
+     - four ECO rounds at 897 ps on the 930 ps preview; flat timing PASS both modes; sign-off clocks PASS, slack FAIL: hold -1.5 ps at FF on ``ing_data_q[7]``; 205 instances touched (1.41%)
+     - +1.3 (sign-off), +3.93 (flat)
+     - 0
+     - -1.5 (sign-off, FF), +1.02 (flat, FF)
+     - 0
+     - not run
+     - 225,649 die
+     - ``flat_timing.rst``

@@ -650,3 +650,40 @@ sign-off (1 to 2 ps), and any script on it passes or misses by that much. A wide
 less derated clock latency at the ingest registers or an earlier ingest clock (about 0.4 ps of
 window for each ps of earlier FF arrival, with the data chain at a ratio of 2), both changes to
 the clock tree that were not made.
+
+Top 16 in ``build/``, ahead of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 16 is top 15's placement with the tree stage of ``1f3bc81`` (a repair copy of a leaf buffer
+tuned as a leaf of its own), routed, and its ECO rounds with port windows. It was built stage by
+stage in ``build/`` with the make targets beside the clean-checkout run, at the release run's
+thread counts, but not at one commit: round 2 of the 930 ps rounds ran ``eco.tcl`` of
+``c9b58f4`` and rounds 3 and 4 that of ``08ecfa5``, the release candidate, and the 897 ps rounds
+ran ``08ecfa5``. On the routed base before any round, sign-off's port-register skew read 49.4 ps
+at SS (limit 46.5 ps; top 15: 76.6 ps), six ``u_registers.access_addr_q`` registers on the leaf
+copy at 610 ps against a mean of 659 ps. The first round's clock balance put two stages ahead of
+the copy (from -36.5 ps at SS and -16.9 ps at FF against the lanes).
+
+=========================================  =================  =================
+figure                                     930 ps             897 ps
+=========================================  =================  =================
+sign-off slack (``--only slack,clocks``)   PASS, +2.7 / +2.2  **FAIL**, +1.3 /
+                                                              **-1.5** (FF)
+sign-off port-register skew                PASS               PASS
+flat timing, setup SS / hold FF            +2.97 / +3.62      +3.93 / +1.02
+flat timing, crossing setup / hold         +7.53 / +14.08     +6.41 / +20.34
+steering skew by lane, worst               23.4 ps            23.4 ps
+return skew by lane, worst                 35.0 ps            35.1 ps
+flat timing verdict, func and shift        PASS               PASS
+instances touched at 897 ps                                   205 (1.41%)
+=========================================  =================  =================
+
+The 897 ps miss is one ingest input, ``ing_data[7]`` into ``u_ingest.ing_data_q[7]``, with
+about 13 ps of setup at SS beside it. Its rounds went back and forth: round 1's setup side took
+a buffer out (setup 2.3 to 20.0 ps, hold 6.3 to -2.5 ps) and its hold side stepped two chain
+buffers slower (hold 1.4, setup 5.4 ps); round 2's setup side swapped one back to SLVT (setup 15.1,
+hold -0.8 ps), which raised min(setup - 8, hold - 3) by 0.2 ps, and the hold side, which swaps
+the whole chain to SLVT before it adds, then found nothing better. A fifth round on this
+database with a variant (``runs/port_window_vt_steps.patch`` is another; this one tries Vt
+steps on the chain as it stands first, and scores setup against 5 ps, keeping 8 ps only for
+added buffers) is recorded below where it was measured.
