@@ -43,14 +43,37 @@ skews by lane at most 31.1 ps (`runs/flat_timing.rst`). Shift mode, the 897 ps r
 sign-off were not run on it. Release 1.0 is the design of record until a clean-checkout run of
 main passes.
 
-**Top 16, a candidate for release 1.1, not yet measured.** `1bc054f` adds port windows to the
-top's ECO rounds: an ingest input whose hold no single delay cell can mend without breaking
-setup has its chain of hold buffers swapped to SLVT, which drifts least between SS and FF, and
-SLVT buffers added (`flow/common/eco.tcl`). Top 16 is that change and the leaf-copy tuning of
-`1f3bc81` on a new clock tree. The commit after it takes the misses above out of
-`signoff/pending`, since a clean-checkout `make signoff SIGNOFF_FLAGS=--release` of it decides
-them: until that run's figures stand here, the table above is the latest on record, and its
-misses stand although the file no longer lists them.
+**Top 16.** Top 15's placement on a new clock tree (`1f3bc81`: a repair copy of a leaf buffer is
+tuned as a leaf of its own) with port windows in the top's ECO rounds (`flow/common/eco.tcl`,
+`1bc054f` to `08ecfa5`). An ingest input's hold at FF and setup at SS bound the same short path
+from both sides, since the port budgets count from the mean register and the derates of the two
+clock paths share nothing to credit; on top 15 the path had 186 ps of data delay to spend at SS
+and needed 79 ps at FF, and its RVT hold buffers ran too slow at SS for that. A window keeps the
+chain in SLVT, which drifts least between the corners, and takes Vt steps and buffers in or
+out only while they raise the smaller of the two margins (`runs/flat_timing.rst`). Built stage
+by stage in `build/` (not at one commit: one of the 930 ps rounds ran an earlier `eco.tcl`),
+top 16 gives:
+
+| top 16 (`build/` previews) | limit | 930 ps | 897 ps |
+|---|---|---|---|
+| sign-off slack, setup SS / hold FF (`--only slack,clocks`) | 0 ps | +2.7 / +2.2 ps | +1.3 / **-1.5 ps** (`ing_data_q[7]`) |
+| sign-off port-register skew | 5% of the period | pass | pass |
+| flat timing, setup SS / hold FF, func and shift | 0 ps | +2.97 / +3.62 ps, PASS | +3.93 / +1.02 ps, PASS |
+| flat timing, crossing setup / hold | 0 ps | +7.53 / +14.08 ps | +6.41 / +20.34 ps |
+| steering / return skew by lane, worst | 5% of the period | 23.4 / 35.0 ps | 23.4 / 35.1 ps |
+| instances the 897 ps rounds touch | at most 4% | | 205 (1.41%) |
+
+The 897 ps miss is one ingest input whose window the rounds moved back and forth. The commit
+after the candidate, `57f5523`, tries Vt steps on the chain as it stands first; as a fifth round
+on the 897 ps preview it read +1.28 ps of setup at SS and +1.65 ps of hold at FF in one-corner
+sessions, but it has not run through the flow's four rounds.
+
+**Release candidate `08ecfa5`.** One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
+`08ecfa5` (`build/` an empty link under /var/cache) was started at 07:03 and was still running
+when this was written: the base lane, both lane revisions and their sign-off passed again, and
+the top's 930 ps rounds passed; its top sign-off runs, flat timing and scan shift had not ended.
+No tag is cut until it passes. `signoff/pending` on main lists the 897 ps miss of the preview and
+flat timing, which no clean-checkout run of main has passed yet.
 
 Release 1.0 figures, all from the release run:
 
