@@ -294,12 +294,10 @@ proc remove_stage {pin} {
 # its chain, each with one load, swapped to their SLVT twin, which needs no new wires, and then
 # SLVT buffers added at its pin while hold misses its target, each kept only while it raises
 # the smaller margin (window_score). If the window gains nothing, the endpoint is left as it
-# was. An added buffer keeps 8 ps of setup (ECO_WINDOW_INSERT_FLOOR), since on the trial round
-# the routed setup of such endpoints came out up to 6.8 ps below the round's estimate
-# (ing_data_q[24]: 7.7 ps estimated, 0.9 ps in a sign-off session at SS). Vt swaps need no new
-# wires, so the smaller margin counts setup against 5 ps (ECO_WINDOW_SETUP_FLOOR).
-set ::window_setup_floor [env_or ECO_WINDOW_SETUP_FLOOR 5.0]
-set ::window_insert_floor [env_or ECO_WINDOW_INSERT_FLOOR 8.0]
+# was. The setup floor is 8 ps, since on the trial round the routed setup of such endpoints came
+# out up to 6.8 ps below the round's estimate (ing_data_q[24]: 7.7 ps estimated, 0.9 ps in a
+# sign-off session at SS).
+set ::window_setup_floor [env_or ECO_WINDOW_SETUP_FLOOR 8.0]
 proc slvt_twin {master_name} {
   if {![regexp {^(BUFx\w+|HB\w+)_ASAP7_75t_(R|L)$} $master_name -> base]} {
     return ""
@@ -358,53 +356,10 @@ proc window_score {setup hold target} {
   return [expr {min($setup - $::window_setup_floor, $hold - $target)}]
 }
 
-# Vt steps alone, slower, nearest the pin first, each kept while it raises the smaller margin.
-# Returns the stepped buffers' first masters.
-proc slower_steps {pin target} {
-  set stepped {}
-  lassign [window_slacks $pin] setup hold
-  foreach inst [window_chain $pin] {
-    for {set step 0} {$step < 2 && $hold < $target} {incr step} {
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
-        break
-      }
-      set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
-      if {$slower eq "NULL" || ![$inst swapMaster $slower]} {
-        break
-      }
-      lassign [window_slacks $pin] setup_next hold_next
-      if {[window_score $setup_next $hold_next $target] <= [window_score $setup $hold $target]} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        break
-      }
-      if {![dict exists $stepped [$inst getName]]} {
-        dict set stepped [$inst getName] $master
-      }
-      set setup $setup_next
-      set hold $hold_next
-    }
-  }
-  return $stepped
-}
-
 # Returns {swapped added hold_before hold_after setup_before setup_after}, or "" where the
-# endpoint is left as it was. Vt steps on the chain as it stands come first: where they reach
-# the target or gain at least 0.5 ps of the smaller margin, they stand alone, since swapping
-# the chain to SLVT first undid an earlier round's steps on the 897 ps rounds of top 16 and left
-# ing_data_q[7] at -1.5 ps of hold at FF in sign-off with 13 ps of setup at SS.
+# endpoint is left as it was.
 proc port_window {pin target round} {
   lassign [window_slacks $pin] setup_before hold_before
-  set stepped [slower_steps $pin $target]
-  lassign [window_slacks $pin] setup hold
-  if {[dict size $stepped] && ([window_score $setup $hold $target] >= 0 ||
-      [window_score $setup $hold $target] >= [window_score $setup_before $hold_before $target] + 0.5)} {
-    return [list [dict size $stepped] 0 $hold_before $hold $setup_before $setup]
-  }
-  set block [ord::get_db_block]
-  dict for {name master} $stepped {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  }
   set swapped {}
   foreach inst [window_chain $pin] {
     set master [[$inst getMaster] getName]
@@ -422,8 +377,7 @@ proc port_window {pin target round} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name eco${round}_window \
       -net_name eco${round}_window_net
     lassign [window_slacks $pin] setup_next hold_next
-    if {$setup_next < $::window_insert_floor ||
-        [window_score $setup_next $hold_next $target] <= [window_score $setup $hold $target]} {
+    if {[window_score $setup_next $hold_next $target] <= [window_score $setup $hold $target]} {
       remove_stage $pin
       break
     }
@@ -569,15 +523,15 @@ dict for {name endpoint} [expr {$edits_only ? {} : [hold_misses]}] {
   set target [lindex [list $::hold_target $::port_hold_target $::macro_hold_target] $from_port]
   set setup_before [endpoint_slack $pin max slow]
   if {$port_windows && $from_port == 1 && $setup_before ne ""} {
-    # One delay cell serves where it keeps the floor of an added buffer, as the setup side of
-    # the window would take out again a cell that left less.
+    # One delay cell serves where it keeps the window's setup floor, as the setup side of the
+    # window would take out again a cell that left less.
     set single_cell 0
-    if {$setup_before >= $::window_insert_floor} {
+    if {$setup_before >= $::window_setup_floor} {
       foreach cell $delay_cells {
         insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco${round}_hold \
           -net_name eco${round}_hold_net
         lassign [window_slacks $pin] setup_after hold_after
-        if {$setup_after >= $::window_insert_floor && $hold_after >= $target} {
+        if {$setup_after >= $::window_setup_floor && $hold_after >= $target} {
           set single_cell 1
           utl::info FLW 955 [format "ECO round %d: %s at %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
             $round $cell $name $hold_slack $hold_after $setup_before $setup_after]
