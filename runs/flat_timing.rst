@@ -687,3 +687,14 @@ the whole chain to SLVT before it adds, then found nothing better. A fifth round
 database with a variant (``runs/port_window_vt_steps.patch`` is another; this one tries Vt
 steps on the chain as it stands first, and scores setup against 5 ps, keeping 8 ps only for
 added buffers) is recorded below where it was measured.
+
+That fifth round (``eco.tcl`` of ``08ecfa5`` with Vt steps on the chain as it stands tried
+first, setup scored against 5 ps and added buffers held to 8 ps) put nine Vt steps in and no
+buffers: ``ing_data_q[7]`` went from -1.5 to +1.3 ps of hold on the round's views, with setup
+from 16.3 to 5.6 ps. Sessions at one corner, as sign-off runs them, on its routed result read
++1.28 ps of setup at SS (``u_registers.access_addr_q[10]``, not an ingest input) and +1.65 ps of
+hold at FF (``ing_data_q[7]``). It is a fifth round on a preview, not a run of the flow's four.
+The flow carried that script in ``57f5523`` (where one delay cell at an input-port endpoint kept
+8 ps of setup too) and went back to ``08ecfa5``'s windows in ``dca8441``, once the clean-checkout
+run of ``08ecfa5`` had passed sign-off slack at both periods (``release.rst``); the change stands
+in ``runs/port_window_steps_first.patch``.
