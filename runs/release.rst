@@ -123,3 +123,57 @@ GDS, LEF, and SPEF and Liberty for each of SS, TT and FF) in 530 s, ending witho
 A second CI run, from a fresh clone of ``ddd910b`` (this record's README changes and the new
 SLVT count) with an empty ``HOME``, passed all 8 steps in 488 s while ``make handoff`` ran beside
 it.
+
+Release candidate 08ecfa5: make signoff from a fresh clone
+----------------------------------------------------------
+
+Commit ``08ecfa5`` (top 16: the tree stage of ``1f3bc81`` and the port windows of
+``flow/common/eco.tcl``) was cloned afresh into ``/work/release`` with ``build/`` an empty link
+to a cache folder, and ran ``make signoff SIGNOFF_FLAGS=--release`` from 07:03, beside runs of
+the top in the main checkout's own ``build/`` (so its step times are not those of a quiet
+machine). Three earlier starts of the same run, on ``41ec806``, ``dfddd61`` and ``e34dfb2``, were
+stopped within 30 minutes, during the lane's placement, each when a trial showed a fault in the
+port windows (the last a crash, signal 11 in ``sta::Properties::getProperty``).
+
+Steps and results, from ``build/signoff_times.txt`` and the step logs:
+
+======================  =======  ======================================================================
+step                    seconds  result
+======================  =======  ======================================================================
+lane-finish             3,309    pass
+lane-abstract           372      pass
+lane-eco                1,882    pass
+lane-signoff            1,111    SIGNOFF PASS (lane)
+lane-eco897             2,765    pass
+lane-eco-signoff        1,174    SIGNOFF PASS (lane-eco)
+top-finish              3,413    pass
+top-eco                 3,567    pass; rounds ended at +1.1 ps setup (SS), +1.9 ps hold (FF) on views
+top-signoff             3,175    **SIGNOFF FAIL (silverfish)**: 29 passed, record failed:
+                                 ``cell_area_um2: 2349.1, recorded as 2275.9 (within 45.5)``
+top-eco897              4,165    pass
+eco-count-top           15       pass: 185 instances (1.27%) against 582
+scan-shift              1,268    pass (930 ps databases)
+scan-shift-eco897       1,223    pass
+flat-timing             678      PASS
+======================  =======  ======================================================================
+
+In the failed top sign-off every check but the record passed, slack and clocks among them:
+worst setup +1.1 ps at SS and worst hold +1.2 ps at FF (``report_checks`` files of the run),
+port-register skew within 5% of the period at every corner. The cell area grew 3.2% over the
+record of top 15 (the port windows' buffers and the clock balance stages), over the record's
+2%. ``runs/signoff.csv`` now holds the figures of this run (``signoff run --record`` on size,
+placement and routing, ``3be95f3``), so that a run of main is compared with them. The commit
+cannot be tagged: its own copy of the file holds top 15's figures.
+
+Flat timing at 930 ps, PASS in func and shift::
+
+    slow func at 930 ps: setup 5.08 ps, hold 23.99 ps, crossing setup 5.20 ps
+      (u_ingest.beat_data[59] -> u_lane7/vin_data_port_q[59]), crossing hold 40.68 ps
+    fast func at 930 ps: setup 131.14 ps, hold 3.62 ps, crossing hold 14.15 ps
+      (u_readout.img_done[5] -> u_lane5/img_done_port_q)
+    steering skew by lane at most 22.8 ps (SS), 23.3 ps (FF); return skew at most 35.3 ps (SS),
+      30.3 ps (FF); limit 46.50 ps
+
+At 897 ps the top's sign-off timing reports (``silverfish-eco``, read while its DRC ran) give a
+worst setup of +2.3 ps at SS and a worst hold of +1.4 ps at FF (``ing_data_q[1]``), shift mode
++7.6 ps of hold at FF.
