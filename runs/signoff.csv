@@ -54,7 +54,7 @@ silverfish-eco,bench_power_start_ns,276891
 silverfish-eco,bench_snapshot_cycles,65536
 silverfish-eco,bench_workload_end_ns,633807
 silverfish-eco,bench_workload_start_ns,276891
-silverfish-eco,cell_area_um2,2276.3
+silverfish-eco,cell_area_um2,2350.53
 silverfish-eco,core_area_um2,223477
 silverfish-eco,die_area_um2,225649
 silverfish-eco,excepted_endpoints,400
@@ -66,4 +66,4 @@ silverfish-eco,power_mw,382.445
 silverfish-eco,setup_slack_ns,0.004116
 silverfish-eco,synth_cells,7924
 silverfish-eco,timed_endpoints,13800
-silverfish-eco,wire_length_um,334783
+silverfish-eco,wire_length_um,337861
