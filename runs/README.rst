@@ -311,3 +311,13 @@ run.
      - not run
      - 225,649 die
      - ``flat_timing.rst``
+   * - release candidate 08ecfa5
+     - 08ecfa5
+     - make signoff --release from a fresh clone, both levels and revisions to GDS (4 h 58 min beside other runs); lane and lane-eco PASS, silverfish and silverfish-eco FAIL on the record check only (cell area +3.2% and +3.3%); flat timing PASS at 930 and 897 ps; scan shift and ECO count pass
+     - +1.1 (top), +2.4 at 897 ps; flat +5.08 and +3.93
+     - 0
+     - +1.2 (top, FF), +1.4 at 897 ps; flat +3.62 and +3.62
+     - 0
+     - pass
+     - 225,649 die
+     - ``release.rst``

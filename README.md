@@ -10,6 +10,8 @@ a timing ECO on the frozen netlist takes it to 897 ps (1.115 GHz) for the next s
 
 ![routed top from the release run: the M8 and M9 supply mesh over eight lanes in two rows of four, with the central channel across the middle](runs/silverfish_small.png)
 
+Top 16, routed, from the clean-checkout run of `08ecfa5`: `runs/silverfish_top16_route.png`.
+
 **Release 1.0 is commit `a4c2b33`.** One `make signoff SIGNOFF_FLAGS=--release`, from a fresh
 clone of that commit with `build/` an empty link to a cache folder, rebuilt both levels of both
 revisions from the RTL to GDS in 3 h 38 min and gave SIGNOFF PASS in `signoff run --release` on
@@ -43,37 +45,38 @@ skews by lane at most 31.1 ps (`runs/flat_timing.rst`). Shift mode, the 897 ps r
 sign-off were not run on it. Release 1.0 is the design of record until a clean-checkout run of
 main passes.
 
-**Top 16.** Top 15's placement on a new clock tree (`1f3bc81`: a repair copy of a leaf buffer is
-tuned as a leaf of its own) with port windows in the top's ECO rounds (`flow/common/eco.tcl`,
-`1bc054f` to `08ecfa5`). An ingest input's hold at FF and setup at SS bound the same short path
-from both sides, since the port budgets count from the mean register and the derates of the two
-clock paths share nothing to credit; on top 15 the path had 186 ps of data delay to spend at SS
-and needed 79 ps at FF, and its RVT hold buffers ran too slow at SS for that. A window keeps the
-chain in SLVT, which drifts least between the corners, and takes Vt steps and buffers in or
-out only while they raise the smaller of the two margins (`runs/flat_timing.rst`). Built stage
-by stage in `build/` (not at one commit: one of the 930 ps rounds ran an earlier `eco.tcl`),
-top 16 gives:
+**Top 16, the release candidate `08ecfa5`: every check passes but the record.** Top 15's
+placement on a new clock tree (`1f3bc81`: a repair copy of a leaf buffer is tuned as a leaf of
+its own), with port windows in the top's ECO rounds (`flow/common/eco.tcl`). An ingest input's
+hold at FF and setup at SS bound the same short path from both sides, since the port budgets
+count from the mean register and the derates of the two clock paths share nothing to credit; on
+top 15 the path had 186 ps of data delay to spend at SS and needed 79 ps at FF, and its RVT hold
+buffers ran too slow at SS for that. A window keeps the chain in SLVT, which drifts least between
+the corners, and takes buffers and Vt steps in or out only while they raise the smaller of the
+two margins (`runs/flat_timing.rst`). One `make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone of `08ecfa5` (`build/` an empty link under /var/cache, 4 h 58 min beside other runs)
+gave (`runs/release.rst`, `runs/release_candidate_08ecfa5.md`):
 
-| top 16 (`build/` previews) | limit | 930 ps | 897 ps |
+| top 16, clean-checkout run of `08ecfa5` | limit | 930 ps | 897 ps |
 |---|---|---|---|
-| sign-off slack, setup SS / hold FF (`--only slack,clocks`) | 0 ps | +2.7 / +2.2 ps | +1.3 / **-1.5 ps** (`ing_data_q[7]`) |
+| `signoff run --release` | SIGNOFF PASS | lane PASS; silverfish **FAIL** on the record check only | lane-eco PASS; silverfish-eco **FAIL** on the record check only |
+| record check | within 2% of `runs/signoff.csv` | cell area 2349.1 um2 against 2275.9 (+3.2%) | 2350.5 against 2276.3 (+3.3%) |
+| sign-off slack, worst setup / hold, every mode and corner | 0 ps | +1.1 / +1.2 ps | +2.4 / +1.4 ps |
 | sign-off port-register skew | 5% of the period | pass | pass |
-| flat timing, setup SS / hold FF, func and shift | 0 ps | +2.97 / +3.62 ps, PASS | +3.93 / +1.02 ps, PASS |
-| flat timing, crossing setup / hold | 0 ps | +7.53 / +14.08 ps | +6.41 / +20.34 ps |
-| steering / return skew by lane, worst | 5% of the period | 23.4 / 35.0 ps | 23.4 / 35.1 ps |
-| instances the 897 ps rounds touch | at most 4% | | 205 (1.41%) |
+| flat timing, setup SS / hold FF, func and shift | 0 ps | +5.08 / +3.62 ps, PASS | +3.93 / +3.62 ps, PASS |
+| flat timing, crossing setup / hold | 0 ps | +5.20 / +14.15 ps | +7.19 / +20.40 ps |
+| steering / return skew by lane, worst of SS and FF | 5% of the period | 23.3 / 35.3 ps | 23.3 / 35.4 ps |
+| instances the 897 ps rounds touch | at most 4% | | 185 (1.27%) |
+| scan shift through every chain | every chain | pass | pass |
 
-The 897 ps miss is one ingest input whose window the rounds moved back and forth. The commit
-after the candidate, `57f5523`, tries Vt steps on the chain as it stands first; as a fifth round
-on the 897 ps preview it read +1.28 ps of setup at SS and +1.65 ps of hold at FF in one-corner
-sessions, but it has not run through the flow's four rounds.
-
-**Release candidate `08ecfa5`.** One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
-`08ecfa5` (`build/` an empty link under /var/cache) was started at 07:03 and was still running
-when this was written: the base lane, both lane revisions and their sign-off passed again, and
-the top's 930 ps rounds passed; its top sign-off runs, flat timing and scan shift had not ended.
-No tag is cut until it passes. `signoff/pending` on main lists the 897 ps miss of the preview and
-flat timing, which no clean-checkout run of main has passed yet.
+So flat timing across the lane boundary is closed at both periods in a clean-checkout run, and
+the top's timing signs off at both. The release was not cut: the record of the two tops still
+held top 15's cell area. `runs/signoff.csv` on main now holds this run's figures (recorded with
+`signoff run --record` on size, placement and routing from its databases), and the flow on main
+is that of `08ecfa5`, file for file, so a clean-checkout run of main is expected to repeat this
+one and pass; it has not been run. Release 1.0 stays the release of record until it does. A
+build in `build/` beside the run, whose 930 ps rounds mixed two versions of the script, missed
+hold by 1.5 ps at 897 ps; that and the trials are in `runs/flat_timing.rst`.
 
 Release 1.0 figures, all from the release run:
 
@@ -126,7 +129,7 @@ revisions, the floorplan, scan and SLVT check, macro power, and the ECO instance
 
 What is open:
 
-- Flat timing (`runs/flat_timing.rst`, `signoff/pending`). On release 1.0 it fails: -33.8 ps of
+- Flat timing (`runs/flat_timing.rst`). On release 1.0 it fails, a row of that release's `signoff/pending`: -33.8 ps of
   setup at SS on the beat bus into `u_lane3`, -12.0 ps of hold at SS from the lanes'
   configuration read data into `u_config_bus.g_return`, and a return skew of 104.9 ps at SS and
   76.8 ps at FF against 46.5 ps (-32.4 ps, -11.5 ps and 104.8 ps at 897 ps). The record splits
@@ -138,6 +141,9 @@ What is open:
   they searched only the 500 worst paths under their targets (`flow/common/eco.tcl` now searches
   the lanes' paths on their own), and by -0.35 ps of setup on an ingest port path. Its own sign-off fails hold at FF on 16 ingest inputs and the
   port-register skew of two registers.
+  Top 16 (the clean-checkout run of `08ecfa5`) passes flat timing at both periods in func and
+  shift, and its sign-off passes every check but the record; no clean-checkout run of main has
+  been made, so no release carries it yet.
 - The lane has 45,255 cells against the estimate of 26,000, and `PROCESSORS` stays at 4,
   because P = 3 misses the throughput target (`runs/synthesis.rst`).
 - Surviving mutants that no port shows are explained in `runs/mutants.rst`.
