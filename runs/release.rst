@@ -201,7 +201,7 @@ in ``runs/signoff.csv`` the same way as the base's. The routed picture of this t
 
 Hold buffers in that run's 930 ps top (instances named ``hold*`` or ``eco*_hold*``, counted on
 its ``6_final.odb``): 2,728, against top 14's 2,569 and top 15's 1,946; the port windows' own
-buffers (``eco*_window*``) are not among them. The 930 ps rounds put in 557, 401 and 95 delay
+buffers (``eco*_window*``) are not among them. The 930 ps rounds put in 568, 401 and 95 delay
 cells, most on paths launched by the lanes, which are held to 3 ps plus the lanes' larger hold
 margin (46.9 ps) at every corner although that margin is 22.6 ps at FF; a target by corner was
 not tried.
