@@ -205,3 +205,21 @@ buffers (``eco*_window*``) are not among them. The 930 ps rounds put in 568, 401
 cells, most on paths launched by the lanes, which are held to 3 ps plus the lanes' larger hold
 margin (46.9 ps) at every corner although that margin is 22.6 ps at FF; a target by corner was
 not tried.
+
+Release run of 230f02f (in progress at this commit)
+---------------------------------------------------
+
+Commit ``230f02f`` (the flow of ``08ecfa5`` file for file, with ``runs/signoff.csv`` holding that
+candidate's figures) was cloned afresh into an empty folder with ``build/`` an empty link to a
+cache folder, and ran ``make signoff SIGNOFF_FLAGS=--release`` from 14:19 on an otherwise quiet
+machine. At 18:17 its step log read::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS silverfish: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with lane-finish 3,037 s, lane-eco 2,123 s, top-finish 3,829 s, top-eco 3,406 s and top-signoff
+3,160 s. The top's 930 ps rounds ended as the candidate's did (``FLW-0951``: +1.1 ps setup at
+SS, +1.9 ps hold at FF on the views), and the lane's 897 ps rounds touched 34 instances (0.07%).
+The top's 897 ps rounds, its sign-off, scan shift and flat timing were still running; this
+section is replaced by the run's full record when it ends.
