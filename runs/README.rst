@@ -321,3 +321,13 @@ run.
      - pass
      - 225,649 die
      - ``release.rst``
+   * - release 1.1
+     - 230f02f
+     - make signoff --release from a fresh clone, both levels and revisions to GDS (4 h 56 min, quiet machine); SIGNOFF PASS on lane, silverfish, lane-eco and silverfish-eco; every own check passes, flat timing at 930 and 897 ps among them; tagged release-1.1
+     - +1.1 (top), +2.4 at 897 ps; flat +5.08 and +3.93
+     - 0
+     - +1.2 (top, FF), +1.4 at 897 ps; flat +3.62 and +3.62
+     - 0
+     - pass
+     - 225,649 die
+     - ``release.rst``

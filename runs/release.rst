@@ -7,7 +7,7 @@ link to a cache folder, on a machine that held no earlier build. It ran::
     SIGNOFF_FLAGS=--release make signoff
 
 from 12:12 to 15:50 (13,084 s, 3 h 38 min) on the 15 cores, with the thread counts of record
-(``scripts/signoff.sh``). ``runs/release.md`` gives its verdicts, figures and step times, written by
+(``scripts/signoff.sh``). ``runs/release_1.0.md`` gives its verdicts, figures and step times, written by
 ``scripts/release_figures.py`` from the four reports and ``build/signoff_times.txt``. The
 longest chain was lane to GDS (38.9 min), its views (1.3), the top to GDS (47.6), the top's four
 930 ps ECO rounds (47.7), the top's sign-off (42.3), scan shift (18.4) and flat timing (11.3).
@@ -206,20 +206,42 @@ cells, most on paths launched by the lanes, which are held to 3 ps plus the lane
 margin (46.9 ps) at every corner although that margin is 22.6 ps at FF; a target by corner was
 not tried.
 
-Release run of 230f02f (in progress at this commit)
----------------------------------------------------
+Release 1.1: make signoff of 230f02f from a fresh clone
+-------------------------------------------------------
 
 Commit ``230f02f`` (the flow of ``08ecfa5`` file for file, with ``runs/signoff.csv`` holding that
 candidate's figures) was cloned afresh into an empty folder with ``build/`` an empty link to a
-cache folder, and ran ``make signoff SIGNOFF_FLAGS=--release`` from 14:19 on an otherwise quiet
-machine. At 18:17 its step log read::
+cache folder, and ran ``make signoff SIGNOFF_FLAGS=--release`` from 14:19 to 19:15 (17,756 s,
+4 h 56 min) on an otherwise quiet machine. ``runs/release.md`` gives its verdicts, figures and
+step times (``scripts/release_figures.py``; release 1.0's is now ``runs/release_1.0.md``). The
+commit is tagged ``release-1.1``. The run ended::
 
     SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS silverfish: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lane-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS silverfish-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: 25 passed, 0 failed, 17756 s in all
 
-with lane-finish 3,037 s, lane-eco 2,123 s, top-finish 3,829 s, top-eco 3,406 s and top-signoff
-3,160 s. The top's 930 ps rounds ended as the candidate's did (``FLW-0951``: +1.1 ps setup at
-SS, +1.9 ps hold at FF on the views), and the lane's 897 ps rounds touched 34 instances (0.07%).
-The top's 897 ps rounds, its sign-off, scan shift and flat timing were still running; this
-section is replaced by the run's full record when it ends.
+Own checks in the run, from the step logs:
+
+=========================  ===================================================================  ======
+check                      figures                                                              result
+=========================  ===================================================================  ======
+four-state                 RTL of both levels                                                   pass
+floorplan, scan, SLVT      SLVT: lane placed 0.0%, top placed 8.9%, top 897 ps final 11.5%      pass
+macro power                19.656 mW for the nine SRAMs, both lane revisions                    pass
+ECO instance count         897 ps rounds: lane 34 (0.07%), top 185 (1.27%) against 582          pass
+scan shift                 lane and top, 930 ps (1,175 s) and 897 ps (1,068 s)                  pass
+flat timing, 930 ps        setup +5.08 ps SS, hold +3.62 ps FF; crossing +5.20 / +14.15 ps;     pass
+                           steering / return skew by lane at most 23.3 / 35.3 ps
+flat timing, 897 ps        setup +3.93 ps SS, hold +3.62 ps FF; crossing +7.19 / +20.40 ps;     pass
+                           steering / return skew by lane at most 23.3 / 35.4 ps
+=========================  ===================================================================  ======
+
+The top's 930 ps rounds ended as the candidate's did (``FLW-0951``: +1.1 ps setup at SS, +1.9 ps
+hold at FF on the views; round 4 put 95 delay cells at hold endpoints and kept 2 port windows).
+Every verdict and figure of the four reports, the flat timing lines and the ECO counts equal
+those of the candidate run of ``08ecfa5`` above; only the step times differ (``diff`` of the two
+``release_figures.py`` outputs) and the two tops now pass the record check, since
+``runs/signoff.csv`` holds the candidate's cell area and wire length. The worst sign-off slack is
++1.1 ps setup and +1.2 ps hold at 930 ps, +2.4 ps and +1.4 ps at 897 ps.
