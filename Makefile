@@ -57,6 +57,8 @@ release-figures:
 		--report silverfish=build/signoff/silverfish/report.json \
 		--report lane-eco=build/signoff/lane-eco/report.json \
 		--report silverfish-eco=build/signoff/silverfish-eco/report.json \
+		--report lane-eco860=build/signoff/lane-eco860/report.json \
+		--report silverfish-eco860=build/signoff/silverfish-eco860/report.json \
 		--times build/signoff_times.txt --commit $(RELEASE_COMMIT) \
 		--command "$(SIGNOFF_COMMAND)" > runs/release.md.tmp
 	mv runs/release.md.tmp runs/release.md

@@ -3,7 +3,7 @@
 # final database, so that the levels' build folders are only read.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORES ?= 4
-HANDOFF_REVISIONS = base eco897
+HANDOFF_REVISIONS = base eco897 eco860
 HANDOFF_CORNERS = slow typ fast
 
 # REVISIONS
@@ -13,8 +13,15 @@ HANDOFF_LANE_base ?= $(if $(wildcard $(LANE_ECO_RESULTS)),$(LANE_ECO_RESULTS),$(
 HANDOFF_LANE_eco897 ?= $(LANE_ECO897_RESULTS)
 HANDOFF_TOP_base ?= $(TOP_ECO_RESULTS)
 HANDOFF_TOP_eco897 ?= $(TOP_BUILD)/results/asap7/silverfish/eco897
+HANDOFF_LANE_eco860 ?= $(LANE_ECO860_RESULTS)
+HANDOFF_TOP_eco860 ?= $(TOP_BUILD)/results/asap7/silverfish/eco860
 HANDOFF_SDC_base = constraints
 HANDOFF_SDC_eco897 = constraints/eco
+HANDOFF_SDC_eco860 = constraints/eco860
+# The mode files hold no period, and the 860 ps grade reads the base's.
+HANDOFF_MODES_base = constraints
+HANDOFF_MODES_eco897 = constraints/eco
+HANDOFF_MODES_eco860 = constraints
 
 HANDOFF_LANE_TARGETS = $(addprefix handoff-lane-,$(HANDOFF_REVISIONS))
 HANDOFF_TOP_TARGETS = $(addprefix handoff-silverfish-,$(HANDOFF_REVISIONS))
@@ -63,8 +70,8 @@ $(HANDOFF_LANE_TARGETS): handoff-lane-%:
 	mkdir -p $(HANDOFF_LANE_OUT) $(HANDOFF_LANE_RUN)
 	ln -s $(abspath $(HANDOFF_LANE_$*)/6_final.odb) $(HANDOFF_LANE_RUN)/6_final.odb
 	cp $(HANDOFF_LANE_$*)/6_final.gds $(HANDOFF_LANE_OUT)/lane.gds
-	cat $(HANDOFF_SDC_$*)/lane_func.sdc $(HANDOFF_SDC_$*)/lane.sdc > $(HANDOFF_LANE_OUT)/lane_func.sdc
-	cat $(HANDOFF_SDC_$*)/lane_shift.sdc $(HANDOFF_SDC_$*)/lane.sdc > $(HANDOFF_LANE_OUT)/lane_shift.sdc
+	cat $(HANDOFF_MODES_$*)/lane_func.sdc $(HANDOFF_SDC_$*)/lane.sdc > $(HANDOFF_LANE_OUT)/lane_func.sdc
+	cat $(HANDOFF_MODES_$*)/lane_shift.sdc $(HANDOFF_SDC_$*)/lane.sdc > $(HANDOFF_LANE_OUT)/lane_shift.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_LANE_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 			RUN_LOG_NAME_STEM=extract_$$corner HANDOFF_SPEF=$(HANDOFF_LANE_OUT)/lane_$$corner.spef \
@@ -94,8 +101,8 @@ $(HANDOFF_TOP_TARGETS): handoff-silverfish-%: handoff-check-silverfish-% handoff
 	ln -s $(abspath $(HANDOFF_TOP_$*)/6_final.def) $(HANDOFF_TOP_RUN)/6_final.def
 	$(HANDOFF_TOP_ORFS) ADDITIONAL_GDS=$(HANDOFF_LANE_OUT)/lane.gds do-gds
 	cp $(HANDOFF_TOP_RUN)/6_final.gds $(HANDOFF_TOP_OUT)/silverfish.gds
-	cat $(HANDOFF_SDC_$*)/silverfish_func.sdc $(HANDOFF_SDC_$*)/silverfish.sdc > $(HANDOFF_TOP_OUT)/silverfish_func.sdc
-	cat $(HANDOFF_SDC_$*)/silverfish_shift.sdc $(HANDOFF_SDC_$*)/silverfish.sdc > $(HANDOFF_TOP_OUT)/silverfish_shift.sdc
+	cat $(HANDOFF_MODES_$*)/silverfish_func.sdc $(HANDOFF_SDC_$*)/silverfish.sdc > $(HANDOFF_TOP_OUT)/silverfish_func.sdc
+	cat $(HANDOFF_MODES_$*)/silverfish_shift.sdc $(HANDOFF_SDC_$*)/silverfish.sdc > $(HANDOFF_TOP_OUT)/silverfish_shift.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
 			RUN_LOG_NAME_STEM=extract_$$corner HANDOFF_SPEF=$(HANDOFF_TOP_OUT)/silverfish_$$corner.spef \

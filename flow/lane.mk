@@ -221,7 +221,7 @@ LANE_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/lane.sdc) ECO_ISOLATE_F
 
 $(LANE_STAMPS)/eco897.sha: $(LANE_STAMPS)/eco.sha FORCE
 	@$(LANE_STAMP) $@ $(LANE_STAMPS)/eco.sha flow/common/eco.tcl flow/common/eco_round.tcl constraints/eco/lane.sdc \
-		--text "$(LANE_ECO897_ROUNDS) $(LANE_ECO897_SETTINGS)"
+		--text "$(LANE_ECO897_ROUNDS) $(subst $(CURDIR)/,,$(LANE_ECO897_SETTINGS))"
 
 $(LANE_STAMPS)/eco897.done: $(LANE_STAMPS)/eco897.sha $(LANE_STAMPS)/eco.done
 	$(call lane_eco_rounds,eco897,$(LANE_ECO_RESULTS),constraints/eco/lane.sdc,$(LANE_ECO897_ROUNDS),$(LANE_ECO897_SETTINGS))
@@ -237,3 +237,29 @@ $(LANE_STAMPS)/eco897_abstract.done: $(LANE_STAMPS)/eco897_abstract.sha $(LANE_S
 	touch $@
 
 lane-eco897-abstract: $(LANE_STAMPS)/eco897_abstract.done
+
+# The 860 ps grade starts from the 930 ps closure as the 897 ps stepping does, with its own
+# constraints and the same round settings.
+.PHONY: lane-eco860 lane-eco860-abstract
+LANE_ECO860_RESULTS = $(LANE_BUILD)/results/asap7/lane/eco860
+LANE_ECO860_ROUNDS ?= 5
+LANE_ECO860_SETTINGS = ECO_SDC=$(abspath constraints/eco860/lane.sdc) ECO_ISOLATE_FANOUT=32
+
+$(LANE_STAMPS)/eco860.sha: $(LANE_STAMPS)/eco.sha FORCE
+	@$(LANE_STAMP) $@ $(LANE_STAMPS)/eco.sha flow/common/eco.tcl flow/common/eco_round.tcl constraints/eco860/lane.sdc \
+		--text "$(LANE_ECO860_ROUNDS) $(subst $(CURDIR)/,,$(LANE_ECO860_SETTINGS))"
+
+$(LANE_STAMPS)/eco860.done: $(LANE_STAMPS)/eco860.sha $(LANE_STAMPS)/eco.done
+	$(call lane_eco_rounds,eco860,$(LANE_ECO_RESULTS),constraints/eco860/lane.sdc,$(LANE_ECO860_ROUNDS),$(LANE_ECO860_SETTINGS))
+	touch $@
+
+lane-eco860: $(LANE_STAMPS)/eco860.done
+
+$(LANE_STAMPS)/eco860_abstract.sha: $(LANE_STAMPS)/eco860.sha FORCE
+	@$(LANE_STAMP) $@ $(LANE_STAMPS)/eco860.sha flow/lane/abstract.tcl constraints/eco860/lane.sdc
+
+$(LANE_STAMPS)/eco860_abstract.done: $(LANE_STAMPS)/eco860_abstract.sha $(LANE_STAMPS)/eco860.done
+	$(call lane_variant_abstract,eco860,constraints/eco860/lane.sdc)
+	touch $@
+
+lane-eco860-abstract: $(LANE_STAMPS)/eco860_abstract.done

@@ -202,7 +202,7 @@ top-eco: $(TOP_BUILD)/eco.odb
 
 # The rounds' settings count as inputs too.
 $(TOP_BUILD)/eco.hash: $(TOP_BUILD)/final.odb FORCE
-	@$(TOP_STAMP) $@ $(TOP_ECO_INPUTS) --text "$(TOP_DONT_USE) $(TOP_ECO_TARGETS) $(TOP_ECO_ROUNDS) $(TOP_ECO_SETTINGS)"
+	@$(TOP_STAMP) $@ $(TOP_ECO_INPUTS) --text "$(TOP_DONT_USE) $(TOP_ECO_TARGETS) $(TOP_ECO_ROUNDS) $(subst $(CURDIR)/,,$(TOP_ECO_SETTINGS))"
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 	$(call top_eco_rounds,eco,$(TOP_RESULTS),$(TOP_RESULTS)/6_final.sdc,$(TOP_ECO_LANE),$(TOP_ECO_ROUNDS),$(TOP_ECO_SETTINGS))
@@ -211,8 +211,37 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.hash
 top-eco897: $(TOP_BUILD)/eco897.odb
 
 $(TOP_BUILD)/eco897.hash: $(TOP_BUILD)/eco.odb FORCE
-	@$(TOP_STAMP) $@ $(TOP_ECO897_INPUTS) --text "$(TOP_DONT_USE) $(TOP_ECO_TARGETS) $(TOP_ECO897_ROUNDS) $(TOP_ECO897_SETTINGS)"
+	@$(TOP_STAMP) $@ $(TOP_ECO897_INPUTS) --text "$(TOP_DONT_USE) $(TOP_ECO_TARGETS) $(TOP_ECO897_ROUNDS) $(subst $(CURDIR)/,,$(TOP_ECO897_SETTINGS))"
 
 $(TOP_BUILD)/eco897.odb: $(TOP_BUILD)/eco897.hash
 	$(call top_eco_rounds,eco897,$(TOP_ECO_RESULTS),constraints/eco/silverfish.sdc,$(TOP_ECO897_LANE),$(TOP_ECO897_ROUNDS),$(TOP_ECO897_SETTINGS))
 	cp $(TOP_BUILD)/results/asap7/silverfish/eco897/6_final.odb $@
+
+# The 860 ps grade starts from the 930 ps closure with the 860 ps lane, as the 897 ps stepping
+# does, and leaves the clock tree as it is.
+TOP_ECO860_ROUNDS ?= 4
+TOP_ECO860_SETTINGS = ECO_SDC=$(abspath constraints/eco860/silverfish.sdc) ECO_ISOLATE_FANOUT=32
+TOP_ECO860_LANE ?= build/lane/results/asap7/lane/eco860
+TOP_ECO860_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco860/silverfish.sdc \
+	$(addprefix $(TOP_ECO860_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin 6_final.gds)
+
+.PHONY: top-eco860
+top-eco860: $(TOP_BUILD)/eco860.odb
+
+$(TOP_BUILD)/eco860.hash: $(TOP_BUILD)/eco.odb FORCE
+	@$(TOP_STAMP) $@ $(TOP_ECO860_INPUTS) --text "$(TOP_DONT_USE) $(TOP_ECO_TARGETS) $(TOP_ECO860_ROUNDS) $(subst $(CURDIR)/,,$(TOP_ECO860_SETTINGS))"
+
+$(TOP_BUILD)/eco860.odb: $(TOP_BUILD)/eco860.hash
+	$(call top_eco_rounds,eco860,$(TOP_ECO_RESULTS),constraints/eco860/silverfish.sdc,$(TOP_ECO860_LANE),$(TOP_ECO860_ROUNDS),$(TOP_ECO860_SETTINGS))
+	cp $(TOP_BUILD)/results/asap7/silverfish/eco860/6_final.odb $@
+
+# Clock latency by group on a routed variant and its parasitics, one corner a session.
+TOP_CLOCK_VARIANT ?= eco
+TOP_CLOCK_LANE ?= $(TOP_ECO_LANE)
+.PHONY: top-clock-report
+top-clock-report:
+	for corner in slow fast; do \
+		$(TOP_ORFS) FLOW_VARIANT=$(TOP_CLOCK_VARIANT) LANE_LIB_SLOW=$(abspath $(TOP_CLOCK_LANE)/lane_slow.lib) \
+			LANE_LIB_FAST=$(abspath $(TOP_CLOCK_LANE)/lane_fast.lib) run RUN_SCRIPT=$(CURDIR)/flow/silverfish/clock_report.tcl \
+			RUN_LOG_NAME_STEM=clock_report_$$corner CORNERS=$$corner CLOCK_REPORT_STAGE=6_final || exit 1; \
+	done

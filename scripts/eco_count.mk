@@ -1,7 +1,8 @@
 # ECO INSTANCE COUNT
-# Instances that the 897 ps ECO touches at each level against its routed base, held to 4% of the
-# base's instances, with no cell moved beyond 5 um. Each level's base is its 930 ps closure, the
-# timing ECO on its routed database. The self-test plants changes in
+# Instances that the 897 ps ECO, or the 860 ps grade's with ECO_COUNT_*_RESULT set to its
+# folder, touches at each level against its routed base, held to 4% of the base's instances,
+# with no cell moved beyond 5 um. Each level's base is its 930 ps closure, the timing ECO on its
+# routed database. The self-test plants changes in
 # copies of the lane's base in memory: two good inputs must pass with the planted counts, and
 # resizes, Vt swaps and moves over the budget and one long move must each fail.
 ECO_COUNT = openroad -threads 4 -python -exit scripts/eco_count.py
@@ -25,10 +26,10 @@ endef
 
 .PHONY: eco-count-lane eco-count-top eco-count-selftest
 eco-count-lane:
-	$(call eco_count_rounds,lane,$(ECO_COUNT_LANE_BASE),$(ECO_COUNT_LANE_RESULT),build/lane/reports/asap7/lane/eco897)
+	$(call eco_count_rounds,lane,$(ECO_COUNT_LANE_BASE),$(ECO_COUNT_LANE_RESULT),build/lane/reports/asap7/lane/$(notdir $(ECO_COUNT_LANE_RESULT)))
 
 eco-count-top:
-	$(call eco_count_rounds,silverfish,$(ECO_COUNT_TOP_BASE),$(ECO_COUNT_TOP_RESULT),build/silverfish/reports/asap7/silverfish/eco897)
+	$(call eco_count_rounds,silverfish,$(ECO_COUNT_TOP_BASE),$(ECO_COUNT_TOP_RESULT),build/silverfish/reports/asap7/silverfish/$(notdir $(ECO_COUNT_TOP_RESULT)))
 
 eco-count-selftest:
 	$(ECO_COUNT) lane build/lane/results/asap7/lane/base/6_final.odb --selftest \

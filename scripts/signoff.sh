@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS for both revisions, runs the whole sign-off of each level and
-# revision and the project's own checks, and prints the time of every step and of the whole run.
+# Builds both levels to GDS for the 930 and 897 ps revisions and the 860 ps grade, runs the whole
+# sign-off of each level and revision and the project's own checks, and prints the time of every
+# step and of the whole run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -75,6 +76,20 @@ step lane-abstract "lane-finish" $MAKE_QUIET lane-abstract LANE_CORES=8
     MACRO_POWER_INSTANCES=build/signoff/lane-eco/power/instances.tsv
 ) &
 
+# 860 PS LANE
+# The grade's rounds start from the 930 ps result too, after the 897 ps rounds, at their thread
+# count.
+(
+  step lane-eco860 "lane-eco-abstract after:lane-eco897" $MAKE_QUIET lane-eco860 LANE_CORES=6
+  step lane-eco860-abstract "lane-eco860" $MAKE_QUIET lane-eco860-abstract LANE_CORES=6
+  step eco-count-lane860 "lane-eco860" $MAKE_QUIET eco-count-lane \
+    ECO_COUNT_LANE_RESULT=build/lane/results/asap7/lane/eco860
+  step lane-eco860-signoff "lane-eco860-abstract after:lane-eco-signoff" \
+    signoff run signoff/lane-eco860.toml -j 6 $SIGNOFF_FLAGS
+  step macro-power-eco860 "lane-eco860-signoff" $MAKE_QUIET macro-power \
+    MACRO_POWER_INSTANCES=build/signoff/lane-eco860/power/instances.tsv
+) &
+
 # TOP BRANCH
 # The top is placed, clocked and routed on the base lane's views, and its ECO rounds read the ECO
 # lane's. Sign-off of each top revision waits for its lane's, which the levels check reads.
@@ -103,6 +118,27 @@ step lane-abstract "lane-finish" $MAKE_QUIET lane-abstract LANE_CORES=8
   step flat-timing-eco897 "top-eco897 after:flat-timing" $MAKE_QUIET flat-timing FLAT_TIMING_PERIOD=897 \
     FLAT_TIMING_LANE_RUN=build/lane/results/asap7/lane/eco897 \
     FLAT_TIMING_TOP_RUN=build/silverfish/results/asap7/silverfish/eco897
+  wait
+) &
+
+# 860 PS TOP
+# Beside the 897 ps steps, from the top's 930 ps result with the 860 ps lane.
+(
+  step top-eco860 "top-eco lane-eco860-abstract" $MAKE_QUIET top-eco860 TOP_CORES=6
+  (
+    step top-eco860-signoff "top-eco860 lane-eco860-signoff after:top-eco-signoff" \
+      signoff run signoff/silverfish-eco860.toml -j 7 $SIGNOFF_FLAGS
+  ) &
+  step eco-count-top860 "top-eco860" $MAKE_QUIET eco-count-top \
+    ECO_COUNT_TOP_RESULT=build/silverfish/results/asap7/silverfish/eco860
+  step floorplan-check-eco860 "top-eco860" openroad -python -exit scripts/check_floorplan.py \
+    silverfish build/silverfish/results/asap7/silverfish/eco860/6_final.odb flow/silverfish/config.mk
+  step scan-shift-eco860 "top-eco860 after:scan-shift-eco897" $MAKE_QUIET scan-shift SCAN_SHIFT_STAGE=6_final \
+    SCAN_SHIFT_LANE_RUN=build/lane/results/asap7/lane/eco860 \
+    SCAN_SHIFT_TOP_RUN=build/silverfish/results/asap7/silverfish/eco860
+  step flat-timing-eco860 "top-eco860 after:flat-timing-eco897" $MAKE_QUIET flat-timing FLAT_TIMING_PERIOD=860 \
+    FLAT_TIMING_LANE_RUN=build/lane/results/asap7/lane/eco860 \
+    FLAT_TIMING_TOP_RUN=build/silverfish/results/asap7/silverfish/eco860
   wait
 ) &
 wait

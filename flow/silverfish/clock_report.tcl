@@ -2,7 +2,7 @@
 # since with both loaded a generated clock's latency mixes them. Lanes count as their tap plus
 # the lane's mean register latency. Figures are ps, midway between early and late, as the port
 # budgets measure them.
-#   CLOCK_REPORT_STAGE  database to read (4_cts or 5_1_grt)
+#   CLOCK_REPORT_STAGE  database to read (4_cts, 5_1_grt, or a routed stage with its SPEF)
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CLOCK_REPORT_STAGE)
 load_design $stage.odb $stage.sdc
@@ -10,6 +10,8 @@ if {$stage eq "4_cts"} {
   # The tree's own estimate (clock_tree.tcl).
   set_wire_rc -clock -resistance 0.0155812 -capacitance [expr {0.1738695 * 1.4}]
   estimate_parasitics -placement
+} elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -global_routing
 }
@@ -83,6 +85,9 @@ foreach pin [::sta::all_registers -clock_pins] {
   dict lappend groups "top column [column_of $x]" $value
   if {[dict exists $port_names $name]} {
     dict lappend groups "top port registers" $value
+  }
+  if {[regexp {^u_ingest\.ing_\w+_q} $name]} {
+    dict lappend groups "ingest registers" $value
   }
   if {[string match u_ingest.beat_* $name]} {
     dict lappend groups "steering registers" $value
