@@ -10,7 +10,8 @@ the calibration tables.
 
 We build it in ASAP7 for 930 ps (1.075 GHz). A timing ECO on the frozen netlist takes it to
 897 ps (1.115 GHz) for the next stepping, which clocks the imager from the channelizer's PLL.
-Both revisions are delivered. What is seen at the ports is specified in :doc:`interface`, the
+A second timing ECO on the same base gives a faster speed grade at 860 ps (1.163 GHz). All three
+are delivered. What is seen at the ports is specified in :doc:`interface`, the
 number formats and the error budget in :doc:`fixed_point`, and what the chip around the imager
 must provide in :doc:`integration`.
 
@@ -49,7 +50,7 @@ the RTL support all of them. The whole imager has about 220,000 cells (8 x 26,00
      - period
      - reach
    * - ``clk``
-     - 930 ps, 897 ps after the ECO, 10 ns in scan shift
+     - 930 ps, 897 ps after the ECO, 860 ps in the faster grade, 10 ns in scan shift
      - every core register at both levels and every SRAM
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
@@ -83,7 +84,7 @@ port.
      - use
    * - ``func``
      - ``scan_en`` = 0, ``test_mode`` = 0
-     - operation at 930 ps (897 ps after the ECO)
+     - operation at 930 ps (897 ps after the ECO, 860 ps in the faster grade)
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1
      - scan shift, ``clk`` and ``pclk`` at 10 ns
@@ -136,9 +137,12 @@ credits, never share the OR. They go through the owed-credit counter beside ``cr
 release line per lane, and are sent in cycles without a fresh credit. The rules as seen at the
 pins are in :doc:`interface`.
 
-From steer_reg to the port register of the farthest lane (``u_lane3`` and ``u_lane7``) the beat
-has one cycle for about 560 um, with repeaters in the central channel and in the gaps between
-lane columns. The return from a lane's ``vin_credit`` flop to ``credit_q`` is also one cycle. We
+in_reg stands beside the west pins and steer_reg in a box on the channel's axis midway between
+those pins and the ``vin_*`` pins of the farthest lanes (``u_lane3`` and ``u_lane7``), so the
+beat has one cycle for about 300 um from in_reg to steer_reg, with the tag compare, and one for
+about 300 um from steer_reg to the farthest lane's port register. Left to the placer, steer_reg
+sat 108 to 260 um from the west edge, and the beat had one cycle for about 450 um to ``u_lane3``
+(572 ps of wire and repeaters at SS on top 15). The return from a lane's ``vin_credit`` flop to ``credit_q`` is also one cycle. We
 estimate it at about 820 ps with the top clock balanced, so it closes at 897 ps only if every top
 sink shares one latency target (see `Clocking`_). ``credit_q`` must be clocked with the port
 registers, but it may sit east of the west strip in the central channel, because its output has
@@ -342,8 +346,8 @@ south-west corner:
      - contents
    * - west strip
      - x 0 to 25
-     - in_reg and steering, the credit register and owed counter, ``snap_sync`` register, the
-       APB bridge and configuration registers at its north end
+     - in_reg in a box beside the west pins, the owed counter, ``snap_sync`` register, the APB
+       bridge and configuration registers at its north end
    * - lane column c (c = 0 to 3)
      - x 25 + 142c to 155 + 142c
      - ``u_lane{c}`` at y 0 to 143, ``u_lane{c+4}`` at y 155 to 298
@@ -352,8 +356,8 @@ south-west corner:
      - repeaters, readout chain stages, clock taps
    * - central channel
      - y 143 to 155
-     - beat bus, configuration bus, sync, credit OR and release lines, readout chain, reset
-       pipeline, clock trunk
+     - steer_reg in a box on the axis, beat bus, configuration bus, sync, credit register, credit
+       OR and release lines, readout chain, reset pipeline, clock trunk
    * - east strip
      - x 581 to 596
      - readout unit, output FIFO and ``rd_*`` registers
@@ -364,6 +368,14 @@ the lane's halo of two rows (0.54 um): ten rows (2.7 um) high, as wide as the ce
 and centred on the lane's ``cfg_rdata`` pins. The boxes of lanes c and c + 4 stand one above the
 other with 20 rows of the channel between them. ``flow/silverfish/floorplan.py`` finds each gate
 and the registers on its gated clock by query and writes the fences.
+
+Two more fences hold the link's registers. The 74 in_reg registers stand in a box as tall as the
+west pins' span (55 rows, 14.9 um) and as wide as 50% fill needs (3.7 um), 5.4 um inside the
+core's west edge so that the input buffers and the hold buffers of the input chains fit between
+the pins and the box. The 93 steer_reg registers (the beat, its lane selects and first flag, the
+sync count and the dropped-beat delay line) stand in a box of ten rows on the channel's axis,
+between the return boxes of the two rows, centred midway between the west pins and the
+``vin_valid`` pin of the farthest lane (x = 297 um on the frozen outline, 25.1 um wide).
 
 The outline follows from the lane. With lane width w and height h, the width is 4w + 3 x 12 +
 25 + 15 and the height 2h + 12. The top stays 2:1 when h = w + 13. The lane of about 130 x 143
@@ -427,6 +439,8 @@ go ahead of either after the tree is built:
   the sinks of a 48 um slice of the die in one of three bands (south edge, channel, north edge)
   and sits at their centre. A leaf drives its clock gates directly and its other registers through
   a second buffer, and the tree builder builds the small trees below both and below every gate.
+  The in_reg registers form a leaf of their own, so that they are tuned apart from the strip
+  around them.
 
 A trunk fed from the west would leave the east strip about 250 ps late against the port-register
 skew limit (5% of the period), and would push the credit return from ``u_lane3`` past 1,000 ps.
@@ -435,14 +449,38 @@ mean register insertion, which the lane's abstract stage writes beside each timi
 tree, delay stages of the lane's own tree cell tune both corners to it. A leaf's free registers
 first meet the latest of its gates, each other gate then meets them, every leaf meets the target,
 and last the top as a whole meets the lanes. Each count is taken from the first stage's delay,
-and one more stage is kept while it lowers the larger error of the two corners. The first ECO
-round measures the same groups on the extracted wires and adds stages ahead of the early ones.
-The 897 ps revision keeps the tree.
+and one more stage is kept while it lowers the larger error of the two corners.
+
+The first ECO round of the 930 ps closure balances the tree again on the extracted wires, at both
+corners. A delay stage moves a group about 1.6 times as much at SS as at FF, as the lanes' own
+tree does, but a group whose path holds more wire, or an RVT clock gate, drifts from the lanes
+between the corners. On the released 930 ps top the in_reg leaf stood 20 ps ahead of the mean
+register at SS and 2.5 ps at FF, and the return gates up to 35 ps behind the lanes at SS and 1 ps
+at FF. The round therefore tunes with Vt steps as well as delay stages. A step between SLVT, LVT
+and RVT moves SS about 2.7 times as much as FF (BUFx24 in Liberty: RVT 26% slower than LVT at
+SS and 15% at FF, SLVT 14% and 8% faster). Each column tap first takes the Vt steps that bring
+it nearest the latest tap, and each group of top registers then takes the steps that, with the
+delay stages that follow, leave the smallest error at the worse corner. The cells that a step
+may change are those that only its group uses: the group's leaf buffer or gate, the two buffers
+ahead of it, and the first buffer of its tree. A step keeps the footprint and the pins, so the
+extracted wires stay, and each step is measured at the group's first register. Early columns
+and early groups then take delay stages as before. The 897 ps revision and the 860 ps grade keep
+the tree.
+
+The port budgets count from the register nearest the mean arrival at every corner, and the
+timer credits no common clock path between that reference and an input or output register. The
+5% derates therefore take 0.1 L out of each port window, with L the mean insertion, and an offset
+of the port register or of the reference from the mean takes its full size from one end of the
+window. L is the mean lane tap arrival plus the lane's insertion (251 ps at SS, 166 ps at FF); the
+top's trunk and lane side reach the taps in about 400 ps at SS and 265 ps at FF, so L is about
+650 ps at SS and 430 ps at FF, and the derates take about 65 ps from the setup end at SS and
+43 ps from the hold end at FF. `Timing budgets`_ works out what that leaves at the ingest
+inputs.
 
 The skew that counts at the lane edge is that between registers on one crossing path: in each
 direction and for each lane, the spread of the top registers and the lane's port registers that
-exchange data. It must stay within 5% of the period (46.5 ps at 930 ps, 44.85 ps at 897 ps) at
-SS and FF. Only flat timing sees it, because the lanes' views fold the lane's tree into their
+exchange data. It must stay within 5% of the period (46.5 ps at 930 ps, 44.85 ps at 897 ps and
+43.0 ps at 860 ps) at SS and FF. Only flat timing sees it, because the lanes' views fold the lane's tree into their
 arcs.
 
 The lanes answer configuration reads into eight return gates (``u_config_bus.g_return[l]``), each
@@ -492,6 +530,12 @@ top chain on ``pclk``. The RTL ties every ``scan_out`` to 0 and the flow stitche
 ``test_mode`` bypasses the reset synchronizers, and no chain ends on the first stage of a
 synchronizer.
 
+A top chain runs through its flops by place, in bands, and the flops behind one clock gate follow
+each other from the place of the first of them, so that each shift path between two of them
+starts and ends on one gated tree, whose common part the timer credits. Stitched by place alone,
+the readout FIFO's chain changed gate at almost every flop, and on the released 930 ps top 964
+of its 1,024 scan inputs had a hold buffer.
+
 Sizes and margins
 -----------------
 
@@ -501,14 +545,14 @@ Throughput
 A snapshot takes ceil(1024/P) x 256 cycles, and a lane supports a snapshot rate of one over that
 time. The requirement is 12 kS/s per channel.
 
-=====  ========  ====================  =============  =============
-P      segments  cycles per snapshot   at 930 ps      at 897 ps
-=====  ========  ====================  =============  =============
-3      342       87,552                12.3 kS/s      12.7 kS/s
-4      256       65,536                16.4 kS/s      17.0 kS/s
-5      205       52,480                20.5 kS/s      21.2 kS/s
-6      171       43,776                24.6 kS/s      25.5 kS/s
-=====  ========  ====================  =============  =============
+=====  ========  ====================  =============  =============  =============
+P      segments  cycles per snapshot   at 930 ps      at 897 ps      at 860 ps
+=====  ========  ====================  =============  =============  =============
+3      342       87,552                12.3 kS/s      12.7 kS/s      13.3 kS/s
+4      256       65,536                16.4 kS/s      17.0 kS/s      17.7 kS/s
+5      205       52,480                20.5 kS/s      21.2 kS/s      22.2 kS/s
+6      171       43,776                24.6 kS/s      25.5 kS/s      26.6 kS/s
+=====  ========  ====================  =============  =============  =============
 
 At P = 4 and 930 ps a lane is busy 73% of a 12 kS/s sample period (65,536 of 89,606 cycles).
 P = 3 still meets the requirement with 2% to spare.
@@ -551,34 +595,41 @@ Timing budgets
 
 The specification's port limits give the delay outside the block. The rest of the period is what
 the block has between pin and register, before uncertainty, OCV and setup. The budgets scale with
-the period in the ECO revision, except the APB and shift budgets, whose clocks do not change.
+the period in the ECO revision and the faster grade, except the APB and shift budgets, whose
+clocks do not change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 24 24
+   :widths: 28 18 18 18 18
 
    * - interface
      - outside
      - inside at 930 ps
      - inside at 897 ps
+     - inside at 860 ps
    * - ingest in and ``ing_credit`` out
      - 65% each way
      - 325.5 ps
      - 314.0 ps
+     - 301.0 ps
    * - readout stream
      - 40% each way
      - 558.0 ps
      - 538.2 ps
+     - 516.0 ps
    * - ``snap_sync``
      - 50%
      - 465.0 ps
      - 448.5 ps
+     - 430.0 ps
    * - APB
      - 4.0 ns of ``pclk``
      - 6.0 ns
      - 6.0 ns
+     - 6.0 ns
    * - test ports in ``shift``
      - 50% of 10 ns
+     - 5.0 ns
      - 5.0 ns
      - 5.0 ns
 
@@ -599,12 +650,12 @@ boundary is almost all wire at the top. We give the top 75% and the lane 25% of 
 The lane's constraints set 75% of the period as input and output delay on every lane port but
 ``clk``.
 
-=================  ==========  ==========
-share              at 930 ps   at 897 ps
-=================  ==========  ==========
-top, 75%           697.5 ps    672.8 ps
-lane, 25%          232.5 ps    224.3 ps
-=================  ==========  ==========
+=================  ==========  ==========  ==========
+share              at 930 ps   at 897 ps   at 860 ps
+=================  ==========  ==========  ==========
+top, 75%           697.5 ps    672.8 ps    645.0 ps
+lane, 25%          232.5 ps    224.3 ps    215.0 ps
+=================  ==========  ==========  ==========
 
 The six edges of the credit loop bound the credit latency at 6 cycles. A channelizer that
 registers the credit spends it on a beat at edge 7. Each credit then comes back every 7 cycles, and
@@ -646,3 +697,9 @@ floorplan, macros, pins, clock tree and scan order stay as they are. A round may
 swap threshold voltage within the SLVT cap, add or remove buffers and move cells by up to 5 um,
 and it touches at most 4% of each level's instances (about 1,040 in the lane and 480 at the top
 at the planned counts). The ECO revision signs off at 897 ps with every base target held.
+
+The faster grade is a second sequence of rounds under the same rules on the same base, beside the
+897 ps revision: it starts from the 930 ps closure of each level, reads the constraints at 860 ps
+(``constraints/eco860``) and signs off with every base target held at that period. A change of
+the top's floorplan or clock plan for the grade makes a new base, on which all three are built and
+signed off again.

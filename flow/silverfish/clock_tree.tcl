@@ -142,7 +142,14 @@ foreach iterm $sinks {
   }
   lassign [pin_centre $iterm] x y
   set band [expr {$y < $channel_low ? "south" : ($y > $channel_high ? "north" : "channel")}]
-  dict lappend leaf_sinks "[expr {int($x / 48.0)}] $band" $iterm
+  set key "[expr {int($x / 48.0)}] $band"
+  # The link's input registers are a leaf of their own, so that they are tuned to the mean
+  # register apart from the strip around them. Their offset from the mean at SS and at FF is
+  # taken out of the input window that hold at FF and setup at SS share.
+  if {[regexp {^u_ingest\.ing_\w+_q} [[$iterm getInst] getName]]} {
+    set key ingest
+  }
+  dict lappend leaf_sinks $key $iterm
 }
 
 set tree_nets {}

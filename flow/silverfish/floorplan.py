@@ -370,6 +370,84 @@ def group_return_gates(block, layout):
               f"{x0:.3f} {y0:.3f} um, {width:.3f} x {height:.3f} um ({area:.1f} um2 of cells)")
 
 
+# INPUT AND STEERING REGISTERS
+# The link's input registers are fenced into a box in the west strip beside their pins, so that
+# each reaches its pin in a few microns and one leaf of the tree clocks them all. The box stands
+# INPUT_GAP um inside the core edge, to leave the input buffers and hold buffers room between the
+# pins and the registers. Placed freely, a few of them strayed 140 um east towards steering.
+# The steering registers drive the beat and its sync count to every lane in the next cycle, so
+# they are fenced into a box on the channel's axis midway between the west pins and the vin pins
+# of the farthest lane. The input registers' run to steering and the beat's run to the farthest
+# lane then each take half the die. Placed freely, steering sat 108 to 260 um from the west edge,
+# and the beat bus had one cycle for 440 um to u_lane3.
+INPUT_REGISTERS = re.compile(r"^u_ingest\.ing_\w+_q")
+STEERING_REGISTERS = re.compile(r"^u_ingest\.(beat_|intg|sync_pending|steer_drop_q|drop_delay_q)")
+INPUT_COUNT = 74
+STEERING_COUNT = 93
+INPUT_GAP = 5.4
+FENCE_FILL = 0.5
+STEERING_ROWS = 10
+
+
+def fence(block, name, members, x0, y0, width, height):
+    dbu = block.getDbUnitsPerMicron()
+    for other in block.getRegions():
+        for box in other.getBoundaries():
+            if (box.xMin() < (x0 + width) * dbu and box.xMax() > x0 * dbu
+                    and box.yMin() < (y0 + height) * dbu and box.yMax() > y0 * dbu):
+                sys.exit(f"floorplan: the {name} box overlaps the box of {other.getName()}")
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("EXCLUSIVE")
+    odb.dbBox_create(region, int(round(x0 * dbu)), int(round(y0 * dbu)),
+                     int(round((x0 + width) * dbu)), int(round((y0 + height) * dbu)))
+    group = odb.dbGroup_create(region, name)
+    for inst in members:
+        region.addInst(inst)
+        group.addInst(inst)
+    print(f"floorplan: {len(members)} {name} registers fenced at {x0:.3f} {y0:.3f} um, "
+          f"{width:.3f} x {height:.3f} um ({cells_area(block, members):.1f} um2 of cells)")
+
+
+def cells_area(block, members):
+    dbu = block.getDbUnitsPerMicron()
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in members) / dbu ** 2
+
+
+def group_ingest(block, layout):
+    dbu = block.getDbUnitsPerMicron()
+    inputs = [inst for inst in block.getInsts() if INPUT_REGISTERS.match(inst.getName())]
+    steering = [inst for inst in block.getInsts() if STEERING_REGISTERS.match(inst.getName())]
+    if len(inputs) != INPUT_COUNT or len(steering) != STEERING_COUNT:
+        sys.exit(f"floorplan: expected {INPUT_COUNT} input and {STEERING_COUNT} steering registers, "
+                 f"found {len(inputs)} and {len(steering)}")
+
+    # Input box: as tall as the west pins' span, in whole rows.
+    pins = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("ing_")]
+    low = min(bterm.getBBox().yMin() for bterm in pins) / dbu
+    high = max(bterm.getBBox().yMax() for bterm in pins) / dbu
+    y0 = snap_down(low, ROW_HEIGHT)
+    height = snap_up(high, ROW_HEIGHT) - y0
+    width = snap_up(cells_area(block, inputs) / FENCE_FILL / height, SITE_WIDTH)
+    x0 = snap_down(layout["core"][0] + INPUT_GAP, SITE_WIDTH)
+    if x0 + width > layout["west_strip"][1] - LANE_HALO_X:
+        sys.exit("floorplan: the input register box leaves the west strip")
+    fence(block, "input", inputs, x0, y0, width, height)
+
+    # Steering box: on the channel's axis, midway between the west pins and the farthest vin pins.
+    farthest = 0.0
+    for lane in find_lanes(block):
+        box = lane.findITerm("vin_valid").getBBox()
+        farthest = max(farthest, (box.xMin() + box.xMax()) / 2 / dbu)
+    centre = farthest / 2
+    height = STEERING_ROWS * ROW_HEIGHT
+    width = snap_up(cells_area(block, steering) / FENCE_FILL / height, SITE_WIDTH)
+    channel_low, channel_high = layout["channel"]
+    axis = (channel_low + channel_high) / 2
+    x0 = snap_down(centre - width / 2, SITE_WIDTH)
+    y0 = snap_down(axis - height / 2, ROW_HEIGHT)
+    fence(block, "steering", steering, x0, y0, width, height)
+
+
 def write_bump_grid(layout, path):
     core = layout["core"]
     first_x, _ = bumps(core)
@@ -396,6 +474,7 @@ def place(db_path, out_path, bump_path):
     design.evalTclString(f"source {{{scan_script}}}")
     design.evalTclString("scan_swap_flops scan_en")
     group_return_gates(block, layout)
+    group_ingest(block, layout)
     write_bump_grid(layout, bump_path)
     report(layout)
     design.evalTclString(f"write_db {{{out_path}}}")

@@ -50,6 +50,42 @@ proc top_scan_order {flops band} {
   return $order
 }
 
+# GATED FLOPS TOGETHER
+# The flops behind one clock gate follow each other in the chain, from the place of the first of
+# them in the order, so that each shift path between two of them starts and ends on the same
+# gated tree, whose common part the timer credits. Stitched by place alone, the readout FIFO's
+# chain changed gate at almost every flop, and on the released 930 ps top 964 of its 1,024 scan
+# inputs had a hold buffer.
+proc top_scan_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc top_scan_gather {order} {
+  set members {}
+  foreach inst $order {
+    set gate [top_scan_gate $inst]
+    if {$gate ne ""} {
+      dict lappend members $gate $inst
+    }
+  }
+  set gathered {}
+  foreach inst $order {
+    set gate [top_scan_gate $inst]
+    if {$gate eq ""} {
+      lappend gathered $inst
+    } elseif {[dict exists $members $gate]} {
+      lappend gathered {*}[dict get $members $gate]
+      dict unset members $gate
+    }
+  }
+  return $gathered
+}
+
 # SYNCHRONIZERS
 # A synchronizer's first stage must feed its second stage alone, so each second stage follows
 # its first stage in the chain. The dict maps each first stage to its second.
@@ -189,6 +225,6 @@ foreach chain {32 33 34} flops [list $west $east $pclk_flops] {
       lappend firsts $inst
     }
   }
-  set order [top_scan_rotate $chain [top_scan_order $firsts 8.0]]
+  set order [top_scan_rotate $chain [top_scan_gather [top_scan_order $firsts 8.0]]]
   top_scan_connect $chain [top_scan_pair $order $stages]
 }
