@@ -356,8 +356,9 @@ south-west corner:
      - repeaters, readout chain stages, clock taps
    * - central channel
      - y 143 to 155
-     - steer_reg in a box on the axis, beat bus, configuration bus, sync, credit register, credit
-       OR and release lines, readout chain, reset pipeline, clock trunk
+     - steer_reg and the answer registers in boxes on the axis, beat bus, configuration bus,
+       sync, credit register, credit OR and release lines, readout chain, reset pipeline, clock
+       trunk
    * - east strip
      - x 581 to 596
      - readout unit, output FIFO and ``rd_*`` registers
@@ -375,7 +376,13 @@ core's west edge so that the input buffers and the hold buffers of the input cha
 the pins and the box. The 93 steer_reg registers (the beat, its lane selects and first flag, the
 sync count and the dropped-beat delay line) stand in a box of ten rows on the channel's axis,
 between the return boxes of the two rows, centred midway between the west pins and the
-``vin_valid`` pin of the farthest lane (x = 297 um on the frozen outline, 25.1 um wide).
+``vin_valid`` pin of the farthest lane (x = 297 um on the frozen outline, 25.1 um wide). The 34
+answer registers of ``u_registers`` (``ack``, ``ack_error`` and ``ack_rdata``), which take a
+configuration read's answer from the return gate of any lane through an 8:1 mux, stand in a box on
+the same rows just east of the steering box, near the middle of the eight return boxes. In the
+west strip with the other core registers, the answer from ``u_lane7`` had one cycle for about
+500 um and the mux, 33.5 ps short at SS at 860 ps. They hand the answer to the APB bridge under
+a bound of one core period, which the run back to the strip's north end meets.
 
 The outline follows from the lane. With lane width w and height h, the width is 4w + 3 x 12 +
 25 + 15 and the height 2h + 12. The top stays 2:1 when h = w + 13. The lane of about 130 x 143

@@ -380,10 +380,18 @@ def group_return_gates(block, layout):
 # of the farthest lane. The input registers' run to steering and the beat's run to the farthest
 # lane then each take half the die. Placed freely, steering sat 108 to 260 um from the west edge,
 # and the beat bus had one cycle for 440 um to u_lane3.
+# The answer registers take a configuration read's data from the return gate of any lane through
+# an 8:1 mux, so they stand in a box beside the steering box, at the middle of the return gates.
+# Placed with the rest of the core registers in the west strip, the answer from u_lane7 had one
+# cycle for about 500 um and the mux, and missed setup at SS by 33.5 ps at 860 ps. They hand
+# their answer to the APB bridge under a bound of one core period, which the run back to the
+# strip's north end meets.
 INPUT_REGISTERS = re.compile(r"^u_ingest\.ing_\w+_q")
 STEERING_REGISTERS = re.compile(r"^u_ingest\.(beat_|intg|sync_pending|steer_drop_q|drop_delay_q)")
+ANSWER_REGISTERS = re.compile(r"^u_registers\.ack(_rdata|_error)?(\\?\[|\$)")
 INPUT_COUNT = 74
 STEERING_COUNT = 93
+ANSWER_COUNT = 34
 INPUT_GAP = 5.4
 FENCE_FILL = 0.5
 STEERING_ROWS = 10
@@ -446,6 +454,14 @@ def group_ingest(block, layout):
     x0 = snap_down(centre - width / 2, SITE_WIDTH)
     y0 = snap_down(axis - height / 2, ROW_HEIGHT)
     fence(block, "steering", steering, x0, y0, width, height)
+
+    # Answer box: on the same rows, just east of the steering box.
+    answer = [inst for inst in block.getInsts() if ANSWER_REGISTERS.match(inst.getName())]
+    if len(answer) != ANSWER_COUNT:
+        sys.exit(f"floorplan: expected {ANSWER_COUNT} answer registers, found {len(answer)}")
+    answer_x0 = snap_up(x0 + width + LANE_HALO_X, SITE_WIDTH)
+    answer_width = snap_up(cells_area(block, answer) / FENCE_FILL / height, SITE_WIDTH)
+    fence(block, "answer", answer, answer_x0, y0, answer_width, height)
 
 
 def write_bump_grid(layout, path):
