@@ -331,3 +331,23 @@ run.
      - pass
      - 225,649 die
      - ``release.rst``
+   * - lane 860 trial
+     - e31a07d
+     - five ECO rounds at 860 ps on release 1.1's 930 ps lane; sign-off slack, clocks and electrical PASS at 860 ps; 118 instances touched (0.25%)
+     - +2.4 (sign-off, 860 ps)
+     - 0
+     - +0.5 (sign-off, FF)
+     - 0
+     - not run
+     - 22,966 die
+     - ``grade_860.rst``
+   * - top 860 trial
+     - e31a07d
+     - ECO rounds at 860 ps on release 1.1's 930 ps top; round 2 stopped with RSZ-0074, round 1 taken to GDS; sign-off slack FAIL (configuration answer -33.5 ps, beat bus -22.2 ps, ingest window -16.8 ps at SS), clocks and electrical PASS; flat timing FAIL
+     - -33.5 (sign-off, 860 ps), -33.49 (flat)
+     - -187
+     - -6.3 (sign-off, FF shift), -5.08 (flat)
+     - 0
+     - not run
+     - 225,649 die
+     - ``grade_860.rst``

@@ -1,0 +1,134 @@
+860 ps grade
+============
+
+The faster speed grade clocks the core at 860 ps on the frozen RTL. These notes keep each run
+that decided how to get there.
+
+Trial on the released base
+--------------------------
+
+We ran the 897 ps rounds at 860 ps from release 1.1's 930 ps databases of both levels
+(``make lane-eco860`` and ``make top-eco860`` of ``e31a07d``, at six threads each), then
+``signoff run --only slack,clocks,electrical`` on each level's result and flat timing at 860 ps.
+The release run's build was used, in which the top's 930 ps rounds were run again from its
+finished top first (same script and thread count). The lane's views of its 860 ps result were
+not written yet when the top's rounds started, so the top's rounds read the 897 ps lane's
+views. Sign-off and flat timing read the 860 ps lane.
+
+The lane's five rounds closed it. The top's first round went from -68.7 to -33.5 ps of setup at
+SS, and its second round stopped inside repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'hold8305/Y' and net
+    'net8304' at grid (24225, 169575): found route to 1 pins, expected 2
+
+The top's figures below are therefore from its first round, taken through the flow's final
+report and GDS by hand (``eco_round_1.odb`` as ``6_1_fill.odb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - figure
+     - lane, 5 rounds
+     - top, 1 round
+   * - sign-off setup / hold, worst
+     - +2.4 / +0.5 ps, PASS
+     - -33.5 / -6.3 ps, FAIL
+   * - sign-off clocks, electrical
+     - PASS, PASS
+     - PASS, PASS
+   * - port-register skew (limit 43 ps)
+     -
+     - 23.7 ps at SS
+   * - instances touched
+     - 118 (0.25%)
+     - not counted (rounds cut short)
+   * - flat timing of both levels, setup / hold
+     -
+     - -33.49 ps (SS, func) / -5.08 ps (FF, shift), FAIL
+   * - flat crossing setup / hold
+     -
+     - -17.32 ps (SS) / +17.17 ps (FF)
+   * - steering / return skew by lane (limit 43 ps)
+     -
+     - 23.2 ps (FF, ``u_lane1``) / 35.3 ps (SS, ``u_lane2``)
+
+Misses by class
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - class
+     - worst path and figure
+     - terms and cause
+   * - ingest window
+     - ``ing_first`` to ``u_ingest.ing_first_q``, setup -16.8 ps at SS (sign-off); hold at FF
+       +0.3 to +2 ps on the round's views at 36 ingest inputs
+     - The 301 ps inside the input budget lose 30 ps of uncertainty, 18.7 ps of library setup
+       and 81.3 ps of clock: the reference register (``u_readout.u_fifo.g_slot[14].word_q[52]``)
+       arrives late at 710.6 ps and the input register early at 629.3 ps. Of that, 67.0 ps is
+       the 5% derate on two paths that share nothing the timer credits, and 14.4 ps is the input
+       register standing earlier than the reference at SS. The data took 187.8 ps (input
+       buffer, a hold buffer, the AND2 of the path, two window buffers). The reference, nearest
+       the mean at both corners, stood 16 ps after the mean register at SS, and the input
+       registers' leaf 20 ps before it. The released tree's groups drift between the corners,
+       so the window that hold at FF and setup at SS share has no room left at 860 ps.
+   * - crossing setup (beat bus)
+     - ``u_ingest.beat_data[56]`` to ``u_lane7/vin_data_port_q[56]``, -17.32 ps at SS (flat),
+       -22.2 ps on the lane's views (sign-off)
+     - steer_reg sat 108 to 260 um from the west edge (mean 156 um), so the beat had one cycle
+       for about 450 um to the ``vin_*`` pins of ``u_lane3`` and ``u_lane7``. No stage can be
+       added, because the credit bound is met at exactly six cycles.
+   * - configuration answer
+     - ``u_config_bus.cfg_ack[7]`` to ``u_registers.ack_rdata[25]``, -33.5 ps at SS (sign-off
+       and flat), 39 endpoints, -187 ps in all
+     - The answer registers sat in the west strip with the other core registers. From the
+       return box of ``u_lane7`` (x = 527 um) the path took 819 ps: three repeaters, the 8:1
+       mux (OAI22, OR4, AO21) and about 500 um of wire. The clock credits 40.4 ps of common
+       path.
+   * - input-port hold
+     - ``rst_n`` to ``u_core_reset.hold_q``, -6.3 ps at FF in shift; removal at
+       ``u_core_reset.u_stage1`` -3.9 ps; ``scan_in[32]`` to ``u_registers.access_addr_q[10]``
+       SI -1.5 ps at FF in func
+     - The second round stopped before its hold repair. The same endpoints closed at 897 ps.
+       Not a limit of the base.
+   * - lane paths
+     - none
+     - The lane reached +2.4 ps of setup at SS after five rounds, 118 instances (0.25%), and
+       each round kept every lane in its frozen placement.
+   * - skews
+     - return skew 35.3 ps at SS (``u_lane2``), steering 23.2 ps at FF (``u_lane1``), port
+       registers 23.7 ps at SS; all within 43 ps
+     - Not limits, but the columns' taps stood 13 ps apart at both corners (the routed 930 ps
+       clock report, ``make top-clock-report``), which the return skew of ``u_lane2`` carries.
+   * - slew
+     - worst 267 ps at ``u_readout.u_fifo.rd_data[55]`` SE, limit 320 ps
+     - none
+   * - hold buffers
+     - 2,728 on the 930 ps top
+     - 964 of the readout FIFO's 1,024 scan inputs had a hold buffer: the top chain, stitched by
+       place alone, changed clock gate at almost every flop.
+
+What followed
+~~~~~~~~~~~~~
+
+The lane reaches 860 ps by its rounds, so the lane keeps its base. Three classes sit in the
+top's base: the ingest window (the tree's corner drift and its derated insertion), the beat bus
+and the configuration answer (where the placer put steer_reg and the answer registers). A new
+top base on the same RTL and lane takes them at their cause (``95aedfe`` and ``fa97d5e``):
+
+- in_reg in a fence beside the west pins, on a leaf of its own;
+- steer_reg in a fence on the channel's axis midway between the west pins and the farthest
+  lanes' ``vin_*`` pins, and the answer registers in a fence beside it;
+- the 930 ps closure's clock balance tunes the column taps against each other and every group
+  of top registers at both corners, with Vt steps on the group's own cells before delay stages;
+- the top chains keep each clock gate's flops together, so that a shift path starts and ends on
+  one gated tree.
+
+The clock balance was tried on the released routed base in a session of its own before the new
+base was built (measure only, no routing): it made 88 Vt steps and 32 delay stages in 232 s,
+moved the taps of columns 2 and 3 (13.2 and 11.7 ps early at SS) by one SLVT step and one delay
+stage each, and moved the return gates, which were up to 25 ps late at SS and 23 ps early at FF
+against the lanes, by one or two steps of the gate cell each.
