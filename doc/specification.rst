@@ -652,6 +652,18 @@ ECO rounds keep each ingest chain in SLVT and hold it between 3 ps of hold at FF
 at SS (port windows, ``flow/common/eco.tcl``). At 897 ps the window is 11.5 ps narrower, and the
 rounds take buffers out again where setup needs it.
 
+At 860 ps the budget leaves 301 ps inside. On release 1.1's base the trial's worst ingest path
+(``ing_first``, sign-off at SS) lost 30 ps of uncertainty, 18.7 ps of library setup and 81.3 ps
+of clock, of which 67.0 ps were the derates on the reference's and the input register's paths
+and 14.4 ps the input register's earliness against the reference, and its data had 171 ps where
+it took 188 ps. With the input registers and the reference both at the mean at both corners, which
+the balance of `Clocking`_ aims at, the setup end loses only the derate of 0.1 L (66 ps at SS),
+which leaves about 186 ps of data delay at SS. The hold end needs 8 ps of uncertainty, about
+6 ps of library hold and 0.1 L at FF (43 ps), about 57 ps at FF. An input chain of SLVT buffers
+behind its input buffer ran about 2.3 times slower at SS than at FF on top 15, so the window has
+about 186 - 2.3 x 57 = 55 ps for the offsets that the balance leaves, in which every ps of
+offset at FF counts 2.3 times.
+
 Every lane port is registered within a few microns of its pin, so a cycle that crosses the level
 boundary is almost all wire at the top. We give the top 75% and the lane 25% of each such cycle.
 The lane's constraints set 75% of the period as input and output delay on every lane port but
