@@ -52,37 +52,47 @@ They scale with the period, so they hold for both revisions.
 
 Every input is registered at its pin and every output comes from a register. The base revision
 ships in the current stepping, which clocks the imager at 930 ps. The next stepping clocks it from
-the channelizer's PLL output at 897 ps. Both revisions have the same pins, outline and scan
-order, and their budgets in time are:
+the channelizer's PLL output at 897 ps, and a faster speed grade runs it at 860 ps. All three
+have the same pins, outline and scan order, and their budgets in time are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - budget outside the block
      - share
      - base, 930 ps
      - ECO revision, 897 ps
+     - faster grade, 860 ps
    * - ingest, in and out
      - 65% of ``clk``
      - 604.5 ps
      - 583.05 ps
+     - 559.0 ps
    * - readout, in and out
      - 40% of ``clk``
      - 372.0 ps
      - 358.8 ps
+     - 344.0 ps
    * - sync
      - 50% of ``clk``
      - 465.0 ps
      - 448.5 ps
+     - 430.0 ps
    * - APB
      - of ``pclk`` (10 ns)
+     - 4.0 ns
      - 4.0 ns
      - 4.0 ns
    * - scan, both clocks at 10 ns
      - 50%
      - 5.0 ns
      - 5.0 ns
+     - 5.0 ns
+
+The top base built for the 860 ps grade keeps every pin where it was. Its changes lie inside the
+block (fences for the input, steering and answer registers, the clock balance and the order
+within the top's scan chains), so the chip sees the same abstract outline, pins and chains.
 
 Channelizer
 -----------
@@ -158,8 +168,8 @@ controllable from their pins in test.
 Deliverables
 ------------
 
-Both revisions are delivered, the base at 930 ps and the ECO revision at 897 ps. The Makefile
-builds every view from a checkout of the repository.
+Three revisions are delivered: the base at 930 ps, the ECO revision at 897 ps and the faster
+grade at 860 ps. The Makefile builds every view from a checkout of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +196,10 @@ and every figure that rests on them, macro timing and macro power alike, is an e
 Building the hand-off views
 ---------------------------
 
-``make handoff`` writes the views of both levels for both revisions, each level in
+``make handoff`` writes the views of both levels for the three revisions, each level in
 ``build/handoff/REVISION/LEVEL``. One level of one revision is written by ``make
-handoff-lane-base``, ``handoff-lane-eco897``, ``handoff-silverfish-base`` or
-``handoff-silverfish-eco897``. A top target writes its revision's lane views first, because the
+handoff-lane-REVISION`` or ``handoff-silverfish-REVISION``, with REVISION ``base``, ``eco897``
+or ``eco860``. A top target writes its revision's lane views first, because the
 top's views are timed with them. A target whose final database is missing stops with the folder
 that it looked in.
 
@@ -212,6 +222,11 @@ that it looked in.
      - ``build/lane/results/asap7/lane/eco897``
      - ``build/silverfish/results/asap7/silverfish/eco897``
      - ``constraints/eco``
+   * - ``eco860``
+     - 860 ps
+     - ``build/lane/results/asap7/lane/eco860``
+     - ``build/silverfish/results/asap7/silverfish/eco860``
+     - ``constraints/eco860``, with the base's mode files
 
 The database of record of each level for the base revision is the one after its 930 ps timing
 ECO. Both top targets ran on top 14 and its 897 ps rounds, each in about ten minutes with the
