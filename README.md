@@ -10,7 +10,7 @@ a timing ECO on the frozen netlist takes it to 897 ps (1.115 GHz) for the next s
 
 ![routed top of release 1.1: the M8 and M9 supply mesh over eight lanes in two rows of four, with the central channel across the middle](runs/silverfish_small.png)
 
-**Release 1.1 is commit `230f02f` (tag `release-1.1`), and the design is signed off.** One
+**Release 1.1 is commit `230f02f`, and the design is signed off at 930 and 897 ps.** One
 `make signoff SIGNOFF_FLAGS=--release`, from a fresh clone of that commit with `build/` an empty
 link to a cache folder, rebuilt both levels of both revisions from the RTL to GDS in 4 h 56 min and
 gave SIGNOFF PASS in `signoff run --release` on `lane`, `silverfish`, `lane-eco` and
@@ -19,7 +19,7 @@ gave SIGNOFF PASS in `signoff run --release` on `lane`, `silverfish`, `lane-eco`
 The RTL is frozen at `45382d9`. Every figure below comes from that run (`runs/release.md`,
 `runs/release.rst`); the routed top is `runs/silverfish_top16_route.png`.
 
-Release 1.0 (`a4c2b33`, tag `release-1.0`) is the earlier release. It gave SIGNOFF PASS on the
+Release 1.0 (`a4c2b33`) is the earlier release. It gave SIGNOFF PASS on the
 same four configurations, but the project's flat timing failed at both periods (-33.8 ps of
 setup and -12.0 ps of hold at SS, a return skew of 104.9 ps against 46.5 ps at 930 ps), so that
 release was never signed off; its figures are in `runs/release_1.0.md`. Release 1.1 keeps its
@@ -29,6 +29,18 @@ each view, one corner a session, no driving cell), each configuration return gat
 with its 33 registers at its lane's `cfg_rdata` pins, the lanes' side of the clock tree is built
 alike on both halves, a repair copy of a leaf buffer is tuned as a leaf of its own, and the
 top's ECO rounds keep port windows on the ingest inputs (`runs/flat_timing.rst`).
+
+**The 860 ps speed grade (1.163 GHz) is not signed off yet.** It is a third revision on the same
+RTL, built as a timing ECO beside the 897 ps revision. A trial of the 897 ps rounds at 860 ps on
+release 1.1's databases (`runs/grade_860.rst`) closed the lane (sign-off slack +2.4 ps of setup
+and +0.5 ps of hold, 118 instances touched) but not the top: the configuration answer from
+`u_lane7` missed setup by 33.5 ps, the beat bus to the far lanes by 17.3 ps in flat timing, and
+the ingest inputs' window by 16.8 ps, all three causes in the top's base. The current commits
+build a new top base on the same RTL and lane (fences for the input, steering and answer
+registers, a clock balance at both corners with Vt steps, scan chains that keep each clock gate's
+flops together), from which all three revisions are to be built and signed off again. Until that
+run passes, the figures below are release 1.1's, and `make signoff` at the head of the tree
+builds the new base and the 860 ps branch.
 
 Release 1.1 figures, all from the release run:
 
