@@ -7,7 +7,11 @@ finding was accepted and fixed, and no requirement was eased. Rows R1 to R9 come
 review and rows S1 to S5 from the second. Rows T1 to T5 come from a third review, of the change to
 the top's floorplan and clocking that fences each configuration return gate with its registers.
 That review got only the requirements and the two changed sections of the specification. The
-outcomes of rows T1 to T5 come from the runs of top 15 in ``runs/flat_timing.rst``.
+outcomes of rows T1 to T5 come from the runs of top 15 in ``runs/flat_timing.rst``. Rows U1 to U7
+come from a fourth review, of the new top base for the 860 ps grade (fences for the input,
+steering and answer registers, the clock balance at both corners with Vt steps, and the top
+chains' order). It got only the requirements and the changed sections of the specification, and
+its outcomes name the runs in ``runs/grade_860.rst``.
 
 The first review also recomputed and found sound the table word widths, the memory capacities,
 the phasor recursion and its step counts for P = 3 to 6, the throughput at P = 3 and P = 4, the
@@ -187,3 +191,67 @@ marked as not run.
      - ``make top-check-floorplan``, the floorplan log's box coordinates
      - the floorplan log puts the boxes at y 162.540 and 170.640 um; ``make top-check-floorplan``
        passed on top 15
+   * - U1
+     - The plan's estimate of the credit return, about 820 ps with the top clock balanced,
+       leaves 40 ps at 860 ps, under the 43 ps of crossing skew allowed, and ``credit_q`` must
+       also reach its pin within 35% of the period.
+     - medium, the credit bound could miss at 860 ps
+     - None to the design. The estimate was the plan's; the specification now gives the
+       measured figures.
+     - flat timing at 860 ps (``u_lane3_to_credit``, ``u_lane7_to_credit``), sign-off
+       ``output_setup`` at SS
+     - trial on the released base: +178 ps and +191 ps of setup at SS, ``ing_credit`` output
+       +29.6 ps; the new base not run yet
+   * - U2
+     - The floorplan table gives the plan's first sizes (596 x 298 um, columns 142 um apart),
+       which the frozen lane (145.152 x 158.220 um) does not fit, and the steering box centre of
+       x = 297 um then falls east of lane 3's edge.
+     - medium, the document misleads
+     - The specification now gives the frozen outline's strips, columns and channel. The box
+       positions come from the database by query, so the build was right.
+     - the floorplan log's box coordinates
+     - the new base's floorplan log puts the steering box at x 284.5 to 309.6 um and lane 3's
+       ``vin_valid`` pin at x 594.2 um, inside its column (504.6 to 649.7 um)
+   * - U3
+     - The Vt steps may change "the two buffers ahead" of a group. If those are shared, such as
+       a branch buffer, a step on one group moves every leaf behind it, which the group's own
+       probe does not see.
+     - medium, a tuned group could be moved
+     - ``flow/silverfish/clock_balance.tcl`` takes a buffer ahead of a group only where its
+       output drives nothing else, and the specification now says so.
+     - the balance log (``FLW-0966``) and the routed clock report at SS and FF
+       (``make top-clock-report``)
+     - trial on the released base: 88 steps, none on a branch buffer; the new base not run yet
+   * - U4
+     - The answer registers move about 440 um from the APB bridge. A one-period bound written as
+       a plain ``set_max_delay`` would count the core clock's insertion, and the ``ack`` feedback
+       from the synchronized request now runs about 440 um in one cycle.
+     - medium, an untimed or missed path
+     - None. Both crossings keep ``-ignore_clock_latency`` with ``set_false_path -hold`` and a
+       written reason in the SDC. The feedback is a plain one-cycle path, timed in every mode.
+     - sign-off ``slack`` and ``exceptions`` on the new base
+     - not run yet
+   * - U5
+     - The clocking section says nothing tunes one column against another, while the balance
+       now steps each column tap towards the latest.
+     - low, the document contradicts itself
+     - Reworded: the tree stage tunes no column, the routed balance does.
+     - the balance log (``FLW-0966``, ``FLW-0967``)
+     - trial on the released base: columns 2 and 3 took one step and one stage each
+   * - U6
+     - The answer box is said to stand near the middle of the return boxes, but its position is
+       not given, and a box far from the middle lengthens the run from the far lanes.
+     - low, the document is vague
+     - The specification gives the box (x 310.7 to 319.9 um) and the middle of the return boxes
+       (295.5 um).
+     - sign-off setup into ``u_registers.ack_rdata`` at SS
+     - not run yet
+   * - U7
+     - The derate on a mean latency of 650 to 660 ps is given as 65 ps in one place and 66 ps in
+       another, and the trial's worst ingest path carried 188 ps of data where a balanced clock
+       leaves 186 ps.
+     - low, figures disagree; the path needs an ECO step
+     - The figures now agree. The port windows of the ECO rounds take window buffers out where
+       setup needs it, and the path has about 25 ps of hold to give at FF.
+     - sign-off ``slack`` at SS and FF on the 860 ps grade
+     - not run yet

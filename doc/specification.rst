@@ -142,9 +142,11 @@ those pins and the ``vin_*`` pins of the farthest lanes (``u_lane3`` and ``u_lan
 beat has one cycle for about 300 um from in_reg to steer_reg, with the tag compare, and one for
 about 300 um from steer_reg to the farthest lane's port register. Left to the placer, steer_reg
 sat 108 to 260 um from the west edge, and the beat had one cycle for about 450 um to ``u_lane3``
-(572 ps of wire and repeaters at SS on top 15). The return from a lane's ``vin_credit`` flop to ``credit_q`` is also one cycle. We
-estimate it at about 820 ps with the top clock balanced, so it closes at 897 ps only if every top
-sink shares one latency target (see `Clocking`_). ``credit_q`` must be clocked with the port
+(572 ps of wire and repeaters at SS on top 15). The return from a lane's ``vin_credit`` flop to
+``credit_q`` is also one cycle. It closes only if every top sink shares one latency target (see
+`Clocking`_), and then with room: flat timing of the 860 ps trial on the released base read
++178 ps of setup at SS from ``u_lane3`` and +191 ps from ``u_lane7``, and ``credit_q`` met its
+output budget by +29.6 ps (``runs/grade_860.rst``). ``credit_q`` must be clocked with the port
 registers, but it may sit east of the west strip in the central channel, because its output has
 35% of the period to reach the pin.
 
@@ -334,8 +336,11 @@ Top
 The top is a 2:1 rectangle in the slot between the channelizer (west) and the packetizer (east).
 The lanes stand in two rows of four around a central horizontal channel. Lanes 0 to 3 form the
 south row in R0, lanes 4 to 7 the north row mirrored about the x axis (MX). The port edge
-of every lane faces the central channel, and lane c + 4 sits above lane c. With the origin at the
-south-west corner:
+of every lane faces the central channel, and lane c + 4 sits above lane c. The table gives the
+plan's first sizes, from a lane estimated at 130 x 143 um. The frozen lane is 145.152 x 158.220
+um, and on the frozen outline of 671.814 x 335.880 um the west strip is 33.156 um wide, the
+columns start at x = 33.156 + 157.140c um, the channel runs from y = 162.0 to 173.9 um and the
+east strip is 19.9 um wide. With the origin at the south-west corner:
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +384,8 @@ between the return boxes of the two rows, centred midway between the west pins a
 ``vin_valid`` pin of the farthest lane (x = 297 um on the frozen outline, 25.1 um wide). The 34
 answer registers of ``u_registers`` (``ack``, ``ack_error`` and ``ack_rdata``), which take a
 configuration read's answer from the return gate of any lane through an 8:1 mux, stand in a box on
-the same rows just east of the steering box, near the middle of the eight return boxes. In the
+the same rows just east of the steering box (x = 310.7 to 319.9 um), 15 to 24 um east of the
+middle of the eight return boxes (295.5 um). In the
 west strip with the other core registers, the answer from ``u_lane7`` had one cycle for about
 500 um and the mux, 33.5 ps short at SS at 860 ps. They hand the answer to the APB bridge under
 a bound of one core period, which the run back to the strip's north end meets.
@@ -440,8 +446,8 @@ centre. There the root splits into two sides, each behind a buffer of its own so
 go ahead of either after the tree is built:
 
 - the lanes, through two buffers on each half of the die, a quarter and halfway out, to one tap
-  per lane column, which clocks the column's two lanes. The halves are built alike, because
-  nothing after the tree tunes one column against another
+  per lane column, which clocks the column's two lanes. The halves are built alike, because the
+  tree stage tunes no column against another. Only the routed balance below does
 - the top's registers, through one branch buffer per column to leaf buffers. Each leaf collects
   the sinks of a 48 um slice of the die in one of three bands (south edge, channel, north edge)
   and sits at their centre. A leaf drives its clock gates directly and its other registers through
@@ -468,8 +474,10 @@ and RVT moves SS about 2.7 times as much as FF (BUFx24 in Liberty: RVT 26% slowe
 SS and 15% at FF, SLVT 14% and 8% faster). Each column tap first takes the Vt steps that bring
 it nearest the latest tap, and each group of top registers then takes the steps that, with the
 delay stages that follow, leave the smallest error at the worse corner. The cells that a step
-may change are those that only its group uses: the group's leaf buffer or gate, the two buffers
-ahead of it, and the first buffer of its tree. A step keeps the footprint and the pins, so the
+may change are those that only its group uses: the group's leaf buffer or gate, the nearest two
+buffers ahead of it whose outputs drive nothing else (the delay stages that the tree stage put
+there), and the first buffer of its tree where the root drives nothing else. A shared buffer,
+such as a branch buffer, is never stepped. A step keeps the footprint and the pins, so the
 extracted wires stay, and each step is measured at the group's first register. Early columns
 and early groups then take delay stages as before. The 897 ps revision and the 860 ps grade keep
 the tree.
@@ -480,7 +488,7 @@ timer credits no common clock path between that reference and an input or output
 of the port register or of the reference from the mean takes its full size from one end of the
 window. L is the mean lane tap arrival plus the lane's insertion (251 ps at SS, 166 ps at FF); the
 top's trunk and lane side reach the taps in about 400 ps at SS and 265 ps at FF, so L is about
-650 ps at SS and 430 ps at FF, and the derates take about 65 ps from the setup end at SS and
+650 to 660 ps at SS and 430 ps at FF, and the derates take about 66 ps from the setup end at SS and
 43 ps from the hold end at FF. `Timing budgets`_ works out what that leaves at the ingest
 inputs.
 
