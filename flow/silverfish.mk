@@ -107,7 +107,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # ROUTING AND FINISH
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_LANE_TIMING)
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_CONFIG) $(TOP_LANE_TIMING) flow/silverfish/route_layers.tcl
 TOP_FINISH_INPUTS = $(TOP_BUILD)/route.odb $(TOP_CONFIG) $(TOP_LANE_TIMING) flow/silverfish/final_report.tcl
 
 .PHONY: top-route top-finish
@@ -119,8 +119,11 @@ $(TOP_BUILD)/route.hash: $(TOP_BUILD)/cts.odb
 # TOP_ROUTE_REPAIR=0 leaves out the repair at global route, as in the first full pass.
 TOP_ROUTE_REPAIR ?= 1
 
+# The global router's layer adjustments are set for this stage alone (route_layers.tcl), so that
+# placement keeps the platform's.
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
-	$(TOP_ORFS) do-route SKIP_INCREMENTAL_REPAIR=$(if $(filter 1,$(TOP_ROUTE_REPAIR)),0,1)
+	$(TOP_ORFS) do-route SKIP_INCREMENTAL_REPAIR=$(if $(filter 1,$(TOP_ROUTE_REPAIR)),0,1) \
+		PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/silverfish/route_layers.tcl
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 top-finish: $(TOP_BUILD)/final.odb
@@ -151,14 +154,16 @@ TOP_ECO_ROUNDS ?= 4
 TOP_ECO897_ROUNDS ?= 4
 
 # $(1) variant, $(2) lane results folder with its views and GDS. Paths that a lane launches read
-# hold better on its views than flat, by up to the margin that the lane's abstract stage writes
-# beside each view, so the rounds hold them to the plain target of 3 ps plus the larger margin.
+# hold better on its views than flat, by the margin that the lane's abstract stage writes beside
+# each corner's view, so the rounds hold them at each corner to the plain target of 3 ps plus
+# that corner's margin. The largest of them bounds the rounds' path searches.
 top_eco_orfs = $(TOP_ORFS) FLOW_VARIANT=$(1) \
 	LANE_LIB_SLOW=$(abspath $(2)/lane_slow.lib) \
 	LANE_LIB_FAST=$(abspath $(2)/lane_fast.lib) \
 	ECO_TYP_LIBS=$(abspath $(2)/lane_typ.lib) \
 	ADDITIONAL_GDS=$(abspath $(2)/6_final.gds) \
 	ECO_MACRO_HOLD_TARGET=$$(cat $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_target) \
+	ECO_MACRO_HOLD_TARGETS="$$(cat $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_targets)" \
 	$(TOP_ECO_TARGETS)
 TOP_ECO_TARGETS = ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 ECO_PORT_WINDOW=1 \
 	ECO_SETUP_TARGET=2.0
@@ -172,6 +177,10 @@ define top_eco_rounds
 	cp $(3) $(TOP_BUILD)/results/asap7/silverfish/$(1)/6_final.sdc
 	python3 -c 'import sys; print(f"{3.0 + max(float(open(path).read()) for path in sys.argv[1:]):.2f}")' \
 		$(4)/lane_slow.hold_margin $(4)/lane_fast.hold_margin > $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_target
+	for corner in slow fast typ; do \
+		python3 -c 'import sys; print(f"{sys.argv[1]} {3.0 + float(open(sys.argv[2]).read()):.2f}")' \
+			$$corner $(4)/lane_$$corner.hold_margin || exit 1; \
+	done | tr '\n' ' ' > $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_targets
 	last=6_final; \
 	for round in $$(seq 1 $(5)); do \
 		$(call top_eco_orfs,$(1),$(4)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_round.tcl ECO_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
@@ -191,10 +200,10 @@ TOP_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/silverfish.sdc) ECO_ISOL
 TOP_ECO_LANE ?= build/lane/results/asap7/lane/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/silverfish/eco
 TOP_ECO_INPUTS = $(TOP_BUILD)/final.odb flow/common/eco.tcl flow/common/eco_round.tcl flow/silverfish/clock_balance.tcl $(TOP_CONFIG) \
-	$(addprefix $(TOP_ECO_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin 6_final.gds)
+	$(addprefix $(TOP_ECO_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin 6_final.gds)
 TOP_ECO897_LANE ?= build/lane/results/asap7/lane/eco897
 TOP_ECO897_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco/silverfish.sdc \
-	$(addprefix $(TOP_ECO897_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin 6_final.gds)
+	$(addprefix $(TOP_ECO897_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin 6_final.gds)
 
 .PHONY: top-eco top-eco897
 
@@ -223,7 +232,7 @@ TOP_ECO860_ROUNDS ?= 4
 TOP_ECO860_SETTINGS = ECO_SDC=$(abspath constraints/eco860/silverfish.sdc) ECO_ISOLATE_FANOUT=32
 TOP_ECO860_LANE ?= build/lane/results/asap7/lane/eco860
 TOP_ECO860_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco860/silverfish.sdc \
-	$(addprefix $(TOP_ECO860_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin 6_final.gds)
+	$(addprefix $(TOP_ECO860_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin 6_final.gds)
 
 .PHONY: top-eco860
 top-eco860: $(TOP_BUILD)/eco860.odb

@@ -35,6 +35,17 @@ set ::port_hold_target [env_or ECO_PORT_HOLD_TARGET 1.0]
 # Paths launched by a macro, which at the top are the lanes' outputs, read hold up to 15 ps
 # worse in flat timing than on the lanes' views, so the top gives them a target of their own.
 set ::macro_hold_target [env_or ECO_MACRO_HOLD_TARGET $::hold_target]
+# ECO_MACRO_HOLD_TARGETS gives that target by corner ({slow ps fast ps typ ps}), from the margin
+# that the lane's abstract stage writes beside each corner's view. Held to the largest margin at
+# every corner, the released 930 ps top took 762 hold buffers on paths from the lanes, although
+# the lanes' margin at FF was 22.6 ps against 43.9 ps at SS.
+set ::macro_hold_targets [env_or ECO_MACRO_HOLD_TARGETS ""]
+proc hold_target_at {from_port corner} {
+  if {$from_port == 2 && [dict exists $::macro_hold_targets $corner]} {
+    return [dict get $::macro_hold_targets $corner]
+  }
+  return [lindex [list $::hold_target $::port_hold_target $::macro_hold_target] $from_port]
+}
 set setup_target [env_or ECO_SETUP_TARGET 2.0]
 set slew_margin 15
 set hold_margin 3
@@ -68,13 +79,11 @@ proc hold_misses {} {
       set slack [get_property $path slack]
       set startpoint [get_property $path startpoint]
       set from_port [$startpoint is_top_level_port]
-      set target [expr {$from_port ? $::port_hold_target : $::hold_target}]
       if {!$from_port && [[sta::sta_to_db_inst [$startpoint instance]] getMaster] ne "NULL"
           && [[[sta::sta_to_db_inst [$startpoint instance]] getMaster] isBlock]} {
         set from_port 2
-        set target $::macro_hold_target
       }
-      if {$slack >= $target} {
+      if {$slack >= [hold_target_at $from_port $corner]} {
         continue
       }
       if {![dict exists $endpoints $name] || $slack < [lindex [dict get $endpoints $name] 1]} {
@@ -87,7 +96,7 @@ proc hold_misses {} {
     # searched from the macros on their own.
     if {$::macro_hold_target > $::hold_target && [llength $::eco_macros]} {
       foreach path [find_timing_paths -path_delay min -corner $corner -from $::eco_macros \
-          -slack_max $::macro_hold_target -group_path_count 5000 -endpoint_path_count 1] {
+          -slack_max [hold_target_at 2 $corner] -group_path_count 5000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         set name [get_full_name $pin]
         set slack [get_property $path slack]
@@ -567,11 +576,14 @@ dict for {name endpoint} [expr {$edits_only ? {} : [hold_misses]}] {
     set setup_after [endpoint_slack $pin max slow]
     set hold_after [expr {min([endpoint_slack $pin min slow], [endpoint_slack $pin min fast],
       [endpoint_slack $pin min typ])}]
+    # Against targets by corner, the margin over each corner's target must stay at 0 or more.
+    set hold_margin_after [tcl::mathfunc::min {*}[lmap corner {slow fast typ} {
+      expr {[endpoint_slack $pin min $corner] - [hold_target_at $from_port $corner]}}]]
     remove_stage $pin
     if {$setup_after < 3.0} {
       continue
     }
-    if {$hold_after >= $target} {
+    if {$hold_margin_after >= 0.0} {
       set chosen [list $cell $setup_after $hold_after]
       break
     }
