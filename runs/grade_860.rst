@@ -132,3 +132,53 @@ base was built (measure only, no routing): it made 88 Vt steps and 32 delay stag
 moved the taps of columns 2 and 3 (13.2 and 11.7 ps early at SS) by one SLVT step and one delay
 stage each, and moved the return gates, which were up to 25 ps late at SS and 23 ps early at FF
 against the lanes, by one or two steps of the gate cell each.
+
+Hold buffers of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_buffers.py`` counts a routed top's hold buffers (``hold*`` and ``eco*_hold*``,
+the port windows' buffers apart) and follows each chain to its start and end. On release 1.1's
+930 ps top (rebuilt in this build from its finished top by the same rounds)::
+
+    hold buffers: 2728 of 150870 instances; port-window buffers apart: 118
+    by start: cell 1545, lane 762, port 421
+         964  cell u_readout.u_fifo.g_slot[].word_q[] -> u_readout.u_fifo.g_slot[].word_q[]/SI
+         542  lane cfg_rdata[] -> u_config_bus.g_return[].rdata_q[]/D
+          96  lane img_count[] -> u_readout.count_q[]/D
+          96  lane img_intg[] -> u_readout.intg_q[]/D
+          53  cell u_readout.u_fifo.g_slot[].word_q[] -> u_readout.u_fifo.rd_data[]/SI
+
+Two causes carry 1,726 of them. The FIFO's scan chain changed clock gate at almost every flop,
+which the new base's chain order takes away. The 762 on paths from the lanes come from the top's
+ECO rounds, which held every such path to 3 ps plus the lanes' largest hold margin (43.9 ps, at
+SS) at every corner, while the margin that a lane's view gains over flat timing is 22.6 ps at FF
+and 30.3 ps at TT. The rounds now hold each corner to its own margin (``caf0a9d``).
+
+New top base, first build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build of ``95aedfe`` reached global routing and was stopped there to add the answer
+fence (``fa97d5e``); its placement and tree were not used. The second, at ``fa97d5e``, placed the
+fences as planned::
+
+    floorplan: 74 input registers fenced at 6.480 160.650 um, 3.672 x 14.850 um (27.0 um2 of cells)
+    floorplan: 93 steering registers fenced at 284.526 166.590 um, 25.110 x 2.700 um (33.9 um2 of cells)
+    floorplan: 34 answer registers fenced at 310.716 166.590 um, 9.180 x 2.700 um (12.4 um2 of cells)
+
+At the tree stage (placement estimate) the in_reg leaf spread 0.9 ps at SS and 0.8 ps at FF,
+and stood 2.3 ps before the lanes at SS and 2.0 ps after them at FF; hold repair there found 233
+endpoints under target, where the build of the release candidate (top 16) had found 1,263. Its global route then
+failed on overflow after 30 iterations::
+
+    M6             2155339        168436            7.81%             2 /  0 / 114
+    Total         10903956        794006            7.28%             3 /  0 / 115
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflows lay in the channel from x = 200 to 300 um, west of the steering box, where the
+input registers' bus to steering runs beside the beat going back to lanes 0, 1, 4 and 5, and over
+``u_lane5``, where routes detoured. M6 and M7 were under 8% used, so the route stage alone now
+takes 15% off them instead of the platform's 25% (``flow/silverfish/route_layers.tcl``); the
+placement and tree stayed. The next global route reached 0 overflow after 30 iterations::
+
+    M6             2268993        176721            7.79%             0 /  0 /  0
+    Total         11495465        653224            5.68%             0 /  0 /  0
