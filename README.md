@@ -15,7 +15,8 @@ a timing ECO on the frozen netlist takes it to 897 ps (1.115 GHz) for the next s
 link to a cache folder, rebuilt both levels of both revisions from the RTL to GDS in 4 h 56 min and
 gave SIGNOFF PASS in `signoff run --release` on `lane`, `silverfish`, `lane-eco` and
 `silverfish-eco`; every own check that it ran passed, flat timing across the lane boundary at
-930 and 897 ps among them (`signoff: 25 passed, 0 failed`). `signoff/pending` is empty.
+930 and 897 ps among them (`signoff: 25 passed, 0 failed`). `signoff/pending` was empty for that
+release; it now lists the 860 ps grade's misses.
 The RTL is frozen at `45382d9`. Every figure below comes from that run (`runs/release.md`,
 `runs/release.rst`); the routed top is `runs/silverfish_top16_route.png`.
 
@@ -109,6 +110,10 @@ shift, at SS and FF.
 
 What is open:
 
+- The 860 ps grade is not signed off. `signoff/pending` holds its misses from the trial on release
+  1.1's base (sign-off setup -33.5 ps and hold -6.3 ps at the top, flat timing -33.49 ps), and the
+  new top base that takes their causes is being built and judged (`runs/grade_860.rst`). The
+  930 and 897 ps revisions must be built and signed off again on that base before a release.
 - The margins are thin. The top signs off by +1.1 ps of setup and +1.2 ps of hold at 930 ps, and
   flat timing passes by +3.62 ps of hold at FF at both periods. At 897 ps the ingest inputs'
   window (hold at FF against setup at SS on the same short path) is only a few picoseconds wide:
