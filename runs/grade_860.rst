@@ -182,3 +182,52 @@ placement and tree stayed. The next global route reached 0 overflow after 30 ite
 
     M6             2268993        176721            7.79%             0 /  0 /  0
     Total         11495465        653224            5.68%             0 /  0 /  0
+
+Its route then finished clean (``5_route_drc.rpt`` empty) with +4.29 ps of setup in the flow's
+final report at 930 ps.
+
+New top base, 930 ps closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco`` of ``caf0a9d`` at eight threads, from the new base's finished top with the
+930 ps lane. The first round's balance made 81 Vt steps and 33 delay stages (the taps of columns
+2 and 3 each took one stage, from -21.8 and -24.8 ps at SS), and the round's figures on the
+round's views were:
+
+=========  ==================  ==================  =====================================
+round      setup at SS         hold at FF          edits
+=========  ==================  ==================  =====================================
+before 1   +4.3 ps             -39.4 ps            clock balance only
+after 1    -3.9 ps             -18.7 ps            122 cells
+after 2    -2.7 ps             +3.5 ps             902 cells, 415 delay cells, 76 windows
+after 3    +2.5 ps             +3.0 ps             37 cells
+after 4    +2.5 ps             +3.1 ps             3 cells
+=========  ==================  ==================  =====================================
+
+Release 1.1's rounds ended at +1.1 and +1.9 ps on the same views. The routed clock report
+(``make top-clock-report``, one corner a session) against release 1.1's:
+
+==============================  ======================  ======================
+group, mean latency SS / FF     release 1.1             new base
+==============================  ======================  ======================
+all top registers               660.5 / 431.6 ps        660.7 / 436.5 ps
+their spread at SS              636.3 to 682.7 ps       648.5 to 677.1 ps
+in_reg leaf against the mean    -20.3 / -2.5 ps         -2.6 / +6.4 ps
+lanes, latest less earliest     13.0 / 12.8 ps          17.7 / 9.5 ps
+==============================  ======================  ======================
+
+The in_reg leaf now meets the mean at SS and stands 6.4 ps late at FF, which costs hold at the
+ingest inputs. The column taps came out further apart than before: the stage before the taps of
+columns 2 and 3 was measured on nets that had lost their extracted wires, and overshot by about
+10 ps at SS on the routed result, so ``u_lane2`` and ``u_lane6`` are now the latest lanes.
+
+The new base's 930 ps top has 891 hold buffers (``scripts/hold_buffers.py``), against release
+1.1's 2,728::
+
+    hold buffers: 891 of 149268 instances; port-window buffers apart: 209
+    by start: port 358, cell 330, lane 203
+         196  lane cfg_rdata[] -> u_config_bus.g_return[].rdata_q[]/D
+          26  cell u_readout.u_fifo.g_slot[].word_q[] -> u_readout.u_fifo.g_slot[].word_q[]/SI
+          13  cell u_readout.channel_q[] -> u_readout.channel_q[]/SI
+
+The FIFO's scan inputs went from 964 to 26 and the paths from the lanes from 762 to 203.
