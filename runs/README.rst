@@ -351,3 +351,13 @@ run.
      - not run
      - 225,649 die
      - ``grade_860.rst``
+   * - top 17 (new base)
+     - caf0a9d
+     - new top base for the 860 ps grade: fences for the input, steering and answer registers, scan chains by clock gate; first global route 115 overflows (GRT-0116), then 0 with M6 and M7 at 15%; routed clean; 930 ps rounds with the two-corner clock balance; 891 hold buffers
+     - +2.5 (930 ps rounds' views)
+     - 0
+     - +3.1 (930 ps rounds' views, FF)
+     - 0
+     - 0
+     - 225,649 die
+     - ``grade_860.rst``
