@@ -231,3 +231,22 @@ The new base's 930 ps top has 891 hold buffers (``scripts/hold_buffers.py``), ag
           13  cell u_readout.channel_q[] -> u_readout.channel_q[]/SI
 
 The FIFO's scan inputs went from 964 to 26 and the paths from the lanes from 762 to 203.
+
+Sign-off of the new base's 930 ps closure (``signoff run signoff/silverfish.toml --only
+slack,clocks,electrical``, one corner a session) failed on hold at FF::
+
+    hold/func/FF -0.003414 ns (at least 0), ing_first to u_ingest.ing_first_q$_SDFF_PN0_/D;
+    50 of 6772 endpoints miss, by 0.08486 ns in all
+
+Setup passed at +2.5 ps (``u_config_bus.lane_cfg_wdata[14]`` into ``u_lane7``), and clocks and
+electrical passed. On the failing path the reference register (``u_readout.u_fifo.g_slot[10]
+.word_q[30]``) arrives early at 404.0 ps and ``ing_first_q`` late at 471.3 ps: nominally 11 ps
+before and 12 ps after the FF mean of 436.5 ps. The rounds' own session, with all three corners
+loaded, read +3.1 ps at the same endpoints, because it takes the register nearest the mean over
+all corners as the reference, and sign-off takes it at FF alone. So the new base moved the in_reg
+leaf onto the mean at SS but not at FF, and the tree's groups still drift apart between the
+corners by enough that no register sits near the mean at both: the balance aimed every group at
+the lanes' latest column (438.1 ps at FF), not at the mean of the top's registers from which the
+port budgets count. This attempt therefore does not close the ingest window. The next one aims
+the in_reg leaf and the reference groups at the top registers' mean at each corner, and judges
+the port windows in one-corner sessions as sign-off does.
