@@ -39,9 +39,12 @@ and +0.5 ps of hold, 118 instances touched) but not the top: the configuration a
 the ingest inputs' window by 16.8 ps, all three causes in the top's base. The current commits
 build a new top base on the same RTL and lane (fences for the input, steering and answer
 registers, a clock balance at both corners with Vt steps, scan chains that keep each clock gate's
-flops together), from which all three revisions are to be built and signed off again. Until that
-run passes, the figures below are release 1.1's, and `make signoff` at the head of the tree
-builds the new base and the 860 ps branch.
+flops together), from which all three revisions are to be built and signed off again. Its first
+build cut the top's hold buffers from 2,728 to 891, but its 930 ps closure fails sign-off hold at
+FF by 3.4 ps at 50 ingest inputs, because the input registers' leaf came out 12 ps late and the
+reference register 11 ps early at FF (`runs/grade_860.rst`, `signoff/pending`). Until a base
+passes, the release is 1.1 at `230f02f`, the figures below are its own, and `make signoff` at the
+head of the tree builds the new base and the 860 ps branch.
 
 Release 1.1 figures, all from the release run:
 
