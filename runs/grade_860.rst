@@ -250,3 +250,17 @@ the lanes' latest column (438.1 ps at FF), not at the mean of the top's register
 port budgets count. This attempt therefore does not close the ingest window. The next one aims
 the in_reg leaf and the reference groups at the top registers' mean at each corner, and judges
 the port windows in one-corner sessions as sign-off does.
+
+Flat timing of the new base's 930 ps closure with the 930 ps lane (``make flat-timing``) passed
+in func and shift at SS and FF:
+
+==========================================  ======================  ======================
+figure at 930 ps                            release 1.1             new base
+==========================================  ======================  ======================
+setup at SS / hold at FF                    +5.08 / +3.62 ps        +1.28 / +1.56 ps
+crossing setup / hold                       +5.20 / +14.15 ps       +6.02 / +4.89 ps
+steering skew by lane, worst                23.3 ps                 27.3 ps (FF, u_lane6)
+return skew by lane, worst                  35.3 ps                 29.8 ps (FF, u_lane6)
+==========================================  ======================  ======================
+
+The crossing setup now binds on the configuration bus into ``u_lane3``, not on the beat.
