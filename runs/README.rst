@@ -361,3 +361,13 @@ run.
      - 0
      - 225,649 die
      - ``grade_860.rst``
+   * - top 17 860 ps
+     - caf0a9d
+     - four ECO rounds at 860 ps on the new base's 930 ps closure, with the 860 ps lane; sign-off slack open (hold -1.0 ps scan_in[33], removal -6.9 ps rst_n at FF), clocks and electrical PASS; flat timing FAIL (setup -2.48 ps at the ingest inputs); 276 instances touched (2.14%)
+     - +1.5 (sign-off, 860 ps), -2.48 (flat)
+     - 0
+     - -6.9 (sign-off removal, FF shift), -0.96 (flat)
+     - 0
+     - not run
+     - 225,649 die
+     - ``grade_860.rst``

@@ -264,3 +264,35 @@ return skew by lane, worst                  35.3 ps                 29.8 ps (FF,
 ==========================================  ======================  ======================
 
 The crossing setup now binds on the configuration bus into ``u_lane3``, not on the beat.
+
+New base, 860 ps rounds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco860`` at six threads from the new base's 930 ps closure with the 860 ps lane
+(beside ``make top-eco897``, whose results were not judged in this session). The four rounds
+ran to the end, with no RSZ-0074, and on their views went from -67.5 ps of setup at SS to
++2.1 ps, with hold at FF -5.4 ps left at the reset synchronizers. They touched 276 instances
+(2.14% of the top's 12,911; ``make eco-count-top``, PASS). Sign-off (``--only
+slack,clocks,electrical``) and flat timing at 860 ps then read:
+
+=====================================  ==========================  ==========================
+figure at 860 ps                       trial on release 1.1        new base
+=====================================  ==========================  ==========================
+sign-off setup at SS                   -33.5 ps (answer)           +1.5 ps (``ing_data[20]``)
+sign-off hold at FF                    -6.3 ps (``rst_n``, shift)  -1.0 ps (``scan_in[33]``)
+sign-off removal at FF, shift          -3.9 ps                     -6.9 ps (``rst_n`` to the
+                                                                   core reset synchronizer)
+sign-off clocks, electrical            PASS                        PASS
+port-register skew, worst              23.7 ps                     11.9 ps (FF)
+flat setup at SS                       -33.49 ps                   -2.48 ps (``ing_data[20]``)
+flat hold at FF                        -0.30 ps                    -0.96 ps
+flat crossing setup                    -17.32 ps (beat bus)        +7.11 ps (configuration
+                                                                   bus into ``u_lane3``)
+steering / return skew by lane         23.2 / 35.3 ps              27.2 / 29.3 ps
+=====================================  ==========================  ==========================
+
+The configuration answer and the beat bus are closed by the new base's fences. What is left are
+input-port windows: the ingest inputs at SS in flat timing (-2.48 ps) and the test and reset
+inputs at FF (``scan_in[33]`` into the readout FIFO, ``rst_n`` into the core reset
+synchronizer's clear), where hold and setup share one short path as at the ingest inputs. These
+are the targets of the next attempt, together with the 930 ps closure's hold miss above.

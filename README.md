@@ -42,7 +42,10 @@ registers, a clock balance at both corners with Vt steps, scan chains that keep 
 flops together), from which all three revisions are to be built and signed off again. Its first
 build cut the top's hold buffers from 2,728 to 891, but its 930 ps closure fails sign-off hold at
 FF by 3.4 ps at 50 ingest inputs, because the input registers' leaf came out 12 ps late and the
-reference register 11 ps early at FF (`runs/grade_860.rst`, `signoff/pending`). Until a base
+reference register 11 ps early at FF (`runs/grade_860.rst`, `signoff/pending`). Its 860 ps rounds
+closed the configuration answer and the beat bus (sign-off setup -33.5 -> +1.5 ps, flat crossing
+setup -17.32 -> +7.11 ps); what is left at 860 ps are input-port windows (flat setup -2.48 ps at
+the ingest inputs, hold -1.0 ps at `scan_in[33]`, removal -6.9 ps at `rst_n`). Until a base
 passes, the release is 1.1 at `230f02f`, the figures below are its own, and `make signoff` at the
 head of the tree builds the new base and the 860 ps branch.
 
