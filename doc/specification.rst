@@ -551,6 +551,14 @@ starts and ends on one gated tree, whose common part the timer credits. Stitched
 the readout FIFO's chain changed gate at almost every flop, and on the released 930 ps top 964
 of its 1,024 scan inputs had a hold buffer.
 
+In func every scan enable is low, so the scan inputs reach only SI pins that the flops ignore.
+Sign-off and flat timing therefore time their setup in shift alone and their hold in every mode,
+for the lanes' chains and the top's. The bench toggles every scan input at random in func, on RTL
+and netlists, and the outputs must not change. At 860 ps the func window of ``scan_in[33]`` into
+the readout FIFO held only 2.9 ps for setup at SS and hold at FF together, and one Vt step of a
+BUFx2 in its chain took 3.9 ps of setup for 1.0 ps of hold. The 930 ps base's flow still times
+that setup, as the base was built with it.
+
 Sizes and margins
 -----------------
 
@@ -656,9 +664,23 @@ since the port budgets count from the mean register and the derates on the two c
 share no common part to credit. On top 15 at 930 ps the path had 186 ps of data delay to spend
 at SS and needed 79 ps at FF, a ratio of 2.37, while its chain of RVT hold buffers ran 2.54.
 SLVT buffers run the ratio lowest (1.63 for BUFx2 in Liberty, against 1.89 in RVT), so the top's
-ECO rounds keep each ingest chain in SLVT and hold it between 3 ps of hold at FF and 8 ps of setup
+ECO rounds keep each ingest chain in SLVT and hold it between 3 ps of hold at FF and 4 ps of setup
 at SS (port windows, ``flow/common/eco.tcl``). At 897 ps the window is 11.5 ps narrower, and the
-rounds take buffers out again where setup needs it.
+rounds take buffers out again where setup needs it. The input register itself goes to its SLVT
+twin where that widens the window: for SDFHx1 in Liberty, setup at SS plus hold at FF is 29.2 ps
+on D in LVT and 23.9 ps in SLVT, and 27.6 and 23.4 ps on SI.
+
+The rounds judge every port path as sign-off and flat timing do, not as their own session reads
+it. The rounds load three corners, and the port budgets then count from the one register nearest
+the mean at all of them. Sign-off loads one corner a session and counts each corner from its own
+register, and flat timing counts from the mean of all registers, the lanes' among them. At each
+corner the rounds therefore measure the early and late latency of sign-off's register and of flat
+timing's mean. That mean takes the lanes' taps plus their insertion, with 7.5 ps at SS and 3.0 ps
+at FF added for the leaf transition that flat timing gives the lanes' clock pins. Each input's
+setup and each output's hold are judged at the later of the two, each input's hold and each
+output's setup at the earlier. On the new base at 860 ps this moved the hold of ``scan_in[33]``
+at FF from +0.46 ps to -1.04 ps, which is sign-off's figure, and the setup of ``ing_data[20]``
+at SS from +2.29 ps to -2.21 ps, where flat timing reads -2.48 ps.
 
 At 860 ps the budget leaves 301 ps inside. On release 1.1's base the trial's worst ingest path
 (``ing_first``, sign-off at SS) lost 30 ps of uncertainty, 18.7 ps of library setup and 81.3 ps
@@ -670,7 +692,10 @@ which leaves about 186 ps of data delay at SS. The hold end needs 8 ps of uncert
 6 ps of library hold and 0.1 L at FF (43 ps), about 57 ps at FF. An input chain of SLVT buffers
 behind its input buffer ran about 2.3 times slower at SS than at FF on top 15, so the window has
 about 186 - 2.3 x 57 = 55 ps for the offsets that the balance leaves, in which every ps of
-offset at FF counts 2.3 times.
+offset at FF counts 2.3 times. On the new base the window came out far narrower than that
+estimate: after the 860 ps rounds, setup at SS plus hold at FF on the ingest inputs summed to 7
+to 11 ps in the rounds' session and 1 to 5 ps at the references below (``runs/grade_860.rst``),
+which is why the input registers' Vt and the rounds' references count.
 
 Every lane port is registered within a few microns of its pin, so a cycle that crosses the level
 boundary is almost all wire at the top. We give the top 75% and the lane 25% of each such cycle.

@@ -165,8 +165,18 @@ top_eco_orfs = $(TOP_ORFS) FLOW_VARIANT=$(1) \
 	ECO_MACRO_HOLD_TARGET=$$(cat $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_target) \
 	ECO_MACRO_HOLD_TARGETS="$$(cat $(TOP_BUILD)/results/asap7/silverfish/$(1)/macro_hold_targets)" \
 	$(TOP_ECO_TARGETS)
+# Port paths are judged at sign-off's reference register and flat timing's mean at each corner
+# (ECO_PORT_REFERENCES). Flat timing gives the lanes' registers the top's leaf transition at the
+# lanes' clock pins, where the lane's own abstract session drives its clock with none: in the
+# 860 ps flat timing of the new base (6d893e2) its reference came 7.5 ps later at SS and 3.0 ps
+# later at FF (late latencies) than the lanes' taps plus their own insertion, which
+# ECO_FLAT_LANE_TERMS adds.
+# With port paths judged there, the windows' setup floor covers only the routed drift of a
+# round's own edits: at 8 ps it stopped scan_in[33]'s window into the readout FIFO at -1.0 ps of
+# hold beside 3.9 ps of setup (a fifth 860 ps round on the new base, judged at the references).
 TOP_ECO_TARGETS = ECO_HOLD_TARGET=3.0 ECO_PORT_HOLD_TARGET=3.0 ECO_PORT_WINDOW=1 \
-	ECO_SETUP_TARGET=2.0
+	ECO_WINDOW_SETUP_FLOOR=4.0 ECO_SETUP_TARGET=2.0 ECO_PORT_REFERENCES=1 \
+	ECO_FLAT_LANE_TERMS='slow 7.5 fast 3.0'
 
 # $(1) variant, $(2) start folder, $(3) constraints for the rounds, $(4) lane results folder,
 # $(5) rounds, $(6) further settings of the round script
@@ -200,10 +210,10 @@ TOP_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/silverfish.sdc) ECO_ISOL
 TOP_ECO_LANE ?= build/lane/results/asap7/lane/eco
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/silverfish/eco
 TOP_ECO_INPUTS = $(TOP_BUILD)/final.odb flow/common/eco.tcl flow/common/eco_round.tcl flow/silverfish/clock_balance.tcl $(TOP_CONFIG) \
-	$(addprefix $(TOP_ECO_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin 6_final.gds)
+	$(addprefix $(TOP_ECO_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin lane_slow.insertion lane_fast.insertion 6_final.gds 6_final.v)
 TOP_ECO897_LANE ?= build/lane/results/asap7/lane/eco897
 TOP_ECO897_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco/silverfish.sdc \
-	$(addprefix $(TOP_ECO897_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin 6_final.gds)
+	$(addprefix $(TOP_ECO897_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin lane_slow.insertion lane_fast.insertion 6_final.gds 6_final.v)
 
 .PHONY: top-eco top-eco897
 
@@ -232,7 +242,7 @@ TOP_ECO860_ROUNDS ?= 4
 TOP_ECO860_SETTINGS = ECO_SDC=$(abspath constraints/eco860/silverfish.sdc) ECO_ISOLATE_FANOUT=32
 TOP_ECO860_LANE ?= build/lane/results/asap7/lane/eco860
 TOP_ECO860_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco860/silverfish.sdc \
-	$(addprefix $(TOP_ECO860_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin 6_final.gds)
+	$(addprefix $(TOP_ECO860_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin lane_slow.insertion lane_fast.insertion 6_final.gds 6_final.v)
 
 .PHONY: top-eco860
 top-eco860: $(TOP_BUILD)/eco860.odb

@@ -117,6 +117,19 @@ if {$top_mode ne "shift"} {
   set_false_path -setup -to $lane_scan_in
 }
 
+# TOP SCAN INPUTS
+# The top's own chains start the same way, at the SI pins of scan flops whose scan enable is low
+# outside shift, and the same bench shows them ignored there. The func mode file sets their
+# setup false (constraints/silverfish_func.sdc, constraints/eco/silverfish_func.sdc), and the
+# ECO rounds of this revision read the same here. Their setup is timed in shift, their hold in
+# every mode. At 860 ps the func window of scan_in[33] into the readout FIFO held 2.9 ps for
+# setup at SS and hold at FF together, and no step of its chain fits it: one Vt step of a BUFx2
+# took 3.9 ps of setup at SS for 1.0 ps of hold at FF. The 930 ps base's own flow constraints
+# (constraints/silverfish.sdc) keep timing them, as that base was built.
+if {$top_mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # FLOW ONLY
 if {$top_mode eq "flow"} {
   # scan_en and test_mode change only between shift and capture, at the shift rate, so the flow
@@ -140,10 +153,15 @@ if {$shift_mode} {
 } elseif {$top_mode eq "flow"} {
   # The flow keeps the functional bound for setup and the shift mode's hold, so that hold repair
   # pads the tester's path to the synchronizers' clear pins (removal) and to the bypassed flops.
+  # The input delays count from the reference register's clock, which -ignore_clock_latency
+  # leaves in the arrival, while the func mode sets no input delay on these ports: at 860 ps the
+  # flow read 8.9 ps of recovery at u_core_reset.u_stage1 where sign-off read 711 ps, and the ECO
+  # rounds would not pad its removal path. The flow's bound adds one period, which no insertion
+  # reaches, so that it is never tighter than the func mode's.
   set_input_delay {*}$clk_outside 0 [get_ports rst_n]
   set_input_delay {*}$pclk_outside 0 [get_ports presetn]
-  set_max_delay $core_bound -ignore_clock_latency -from [get_ports rst_n]
-  set_max_delay $core_bound -ignore_clock_latency -from [get_ports presetn]
+  set_max_delay [expr {$core_bound + $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay [expr {$core_bound + $clk_period}] -ignore_clock_latency -from [get_ports presetn]
 } else {
   # Asynchronous core reset, bounded to one core period to its synchronizer without a hold check.
   set_max_delay $core_bound -ignore_clock_latency -from [get_ports rst_n]

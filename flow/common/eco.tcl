@@ -47,6 +47,7 @@ proc hold_target_at {from_port corner} {
   return [lindex [list $::hold_target $::port_hold_target $::macro_hold_target] $from_port]
 }
 set setup_target [env_or ECO_SETUP_TARGET 2.0]
+set ::setup_target $setup_target
 set slew_margin 15
 set hold_margin 3
 
@@ -60,9 +61,165 @@ proc worst {corner type} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $type] * 1e12}]
 }
 
+# PORT REFERENCES
+# Port budgets count from the register nearest the mean clock arrival (/opt/signoff/sdc.tcl).
+# Sign-off loads one corner a session, so each corner counts from its own register, and flat
+# timing counts from the mean of every register, the lanes' among them. This session loads three
+# corners and counts all of them from one register. On the new top base's 930 ps closure an
+# input path read +3.1 ps of hold at FF here and -3.4 ps in sign-off, and at 860 ps scan_in[33]
+# read +0.46 ps here and -1.04 ps in sign-off. With ECO_PORT_REFERENCES set (the top), every
+# path from an input or to an output port is judged against the worse of sign-off's register and
+# flat timing's mean at each corner. The lane leaves it unset and its rounds run as before.
+# Figures are ps.
+set ::port_offsets {}
+
+proc port_edge_latency {pin corner side} {
+  dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+    if {[lindex $key 1] eq $corner && [lindex $key 2] eq "rise"} {
+      return [expr {$seconds * 1e12}]
+    }
+  }
+  error "port references: no $side latency at [get_full_name $pin] at $corner"
+}
+
+# Registers in the lane's netlist, beside its views.
+proc port_lane_registers {} {
+  set path [file dirname $::env(LANE_LIB_SLOW)]/6_final.v
+  if {![file exists $path]} {
+    error "port references: no lane netlist $path"
+  }
+  set file [open $path]
+  set count [regexp -all -line {^\s*(?:SDF|DFF)\w*_ASAP7_75t_\w+ } [read $file]]
+  close $file
+  if {!$count} {
+    error "port references: no register in $path"
+  }
+  return $count
+}
+
+# The lane's mean register latency from its clock pin, which its abstract stage writes beside
+# each corner's view, plus ECO_FLAT_LANE_TERMS ({slow ps fast ps}): the lane's abstract session
+# drives its clock port with no transition, and flat timing gives the lanes' registers the
+# top's leaf transition, which the terms cover.
+proc port_lane_insertion {corner} {
+  set variable [expr {$corner eq "slow" ? "LANE_LIB_SLOW" : "LANE_LIB_FAST"}]
+  set path [file rootname $::env($variable)].insertion
+  if {![file exists $path]} {
+    error "port references: no lane insertion file $path"
+  }
+  set file [open $path]
+  set insertion [string trim [read $file]]
+  close $file
+  set terms [env_or ECO_FLAT_LANE_TERMS ""]
+  return [expr {$insertion + ([dict exists $terms $corner] ? [dict get $terms $corner] : 0.0)}]
+}
+
+# {clock {corner {session signoff input_hold input_setup output_setup output_hold ...}}}: what
+# each kind of path's slack gains, negative where it loses. An input's arrival counts from the
+# register's early latency for hold and its late latency for setup; an output's required time
+# counts from the late latency for setup and the early one for hold, as OpenSTA reads an output
+# delay with a reference pin (ing_credit at 860 ps: +3.11 ps here, +3.92 ps in sign-off, the
+# late latencies 0.81 ps apart).
+proc port_reference_offsets {} {
+  set session {}
+  foreach name [array names ::clock_arrival::chosen] {
+    dict set session [lindex [split $name ,] 0] $::clock_arrival::chosen($name)
+  }
+  set taps [get_pins -of_objects [get_cells -filter "ref_name == lane" *] -filter "name == clk"]
+  set lane_registers [expr {[llength $taps] ? [port_lane_registers] : 0}]
+  set offsets {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {![dict exists $session $clock]} {
+      error "port references: the constraints chose no reference register for $clock"
+    }
+    set reference [dict get $session $clock]
+    foreach corner $::corners {
+      set values [lmap corners [dict values $pins] {dict get $corners $corner}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      # Sign-off's register: nearest this corner's mean, ties by name, as at_mean_arrival ranks.
+      # Every register here takes the rising edge, so the latencies above serve.
+      set ranked {}
+      dict for {pin corners} $pins {
+        lappend ranked [list [expr {abs([dict get $corners $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+      }
+      if {![llength $ranked]} {
+        error "port references: no rising register of $clock at $corner"
+      }
+      set signoff [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+      set entry [dict create session [get_full_name $reference] signoff [get_full_name $signoff]]
+      foreach side {min max} {
+        dict set entry session_$side [port_edge_latency $reference $corner $side]
+        dict set entry signoff_$side [port_edge_latency $signoff $corner $side]
+        dict set entry flat_$side [dict get $entry signoff_$side]
+      }
+      # Flat timing's mean: the lanes' registers at their tap plus the lane's insertion, split
+      # into early and late as this session's register is. Flat timing runs at SS and FF.
+      if {$clock eq "clk" && $lane_registers && $corner in {slow fast}} {
+        set lane_sum 0.0
+        foreach tap $taps {
+          set tap_mid [expr {([port_edge_latency $tap $corner min] + [port_edge_latency $tap $corner max]) / 2.0}]
+          set lane_sum [expr {$lane_sum + $lane_registers * ($tap_mid + [port_lane_insertion $corner])}]
+        }
+        set count [expr {[llength $values] + $lane_registers * [llength $taps]}]
+        set flat_mid [expr {([tcl::mathop::+ {*}$values] * 1e12 + $lane_sum) / $count}]
+        set session_mid [expr {([dict get $entry session_min] + [dict get $entry session_max]) / 2.0}]
+        foreach side {min max} {
+          dict set entry flat_$side [expr {$flat_mid * [dict get $entry session_$side] / $session_mid}]
+        }
+      }
+      set min_values [list [dict get $entry signoff_min] [dict get $entry flat_min]]
+      set max_values [list [dict get $entry signoff_max] [dict get $entry flat_max]]
+      dict set entry input_hold [expr {[tcl::mathfunc::min {*}$min_values] - [dict get $entry session_min]}]
+      dict set entry input_setup [expr {[dict get $entry session_max] - [tcl::mathfunc::max {*}$max_values]}]
+      dict set entry output_setup [expr {[tcl::mathfunc::min {*}$max_values] - [dict get $entry session_max]}]
+      dict set entry output_hold [expr {[dict get $entry session_min] - [tcl::mathfunc::max {*}$min_values]}]
+      dict set offsets $clock $corner $entry
+    }
+  }
+  return $offsets
+}
+
+# What a path's slack gains (ps, negative where it loses) once judged at the references above.
+proc port_correction {path type corner} {
+  if {![dict size $::port_offsets]} {
+    return 0.0
+  }
+  set correction 0.0
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    set clock [get_property $path startpoint_clock]
+    if {$clock ne "" && [dict exists $::port_offsets [get_name $clock] $corner]} {
+      set correction [expr {$correction + [dict get $::port_offsets [get_name $clock] $corner \
+        [expr {$type eq "max" ? "input_setup" : "input_hold"}]]}]
+    }
+  }
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} {
+    set clock [get_property $path endpoint_clock]
+    if {$clock ne "" && [dict exists $::port_offsets [get_name $clock] $corner]} {
+      set correction [expr {$correction + [dict get $::port_offsets [get_name $clock] $corner \
+        [expr {$type eq "max" ? "output_setup" : "output_hold"}]]}]
+    }
+  }
+  return $correction
+}
+
+# The largest loss at any corner, by which path searches widen their bounds.
+proc port_penalty {} {
+  set penalty 0.0
+  dict for {clock corners} $::port_offsets {
+    dict for {corner entry} $corners {
+      foreach kind {input_hold input_setup output_setup output_hold} {
+        set penalty [expr {max($penalty, -[dict get $entry $kind])}]
+      }
+    }
+  }
+  return $penalty
+}
+
 proc endpoint_slack {pin type corner} {
   set path [lindex [find_timing_paths -path_delay $type -corner $corner -to $pin] 0]
-  return [expr {$path eq "" ? "" : [get_property $path slack]}]
+  return [expr {$path eq "" ? "" : [get_property $path slack] + [port_correction $path $type $corner]}]
 }
 
 # Hold endpoints under their target at any corner, by name: pin, slack and whether the path
@@ -72,11 +229,11 @@ proc hold_misses {} {
   set endpoints {}
   foreach corner $::corners {
     foreach path [find_timing_paths -path_delay min -corner $corner \
-        -slack_max [expr {max($::hold_target, $::macro_hold_target)}] \
+        -slack_max [expr {max($::hold_target, $::macro_hold_target) + [port_penalty]}] \
         -group_path_count 500 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
-      set slack [get_property $path slack]
+      set slack [expr {[get_property $path slack] + [port_correction $path min $corner]}]
       set startpoint [get_property $path startpoint]
       set from_port [$startpoint is_top_level_port]
       if {!$from_port && [[sta::sta_to_db_inst [$startpoint instance]] getMaster] ne "NULL"
@@ -112,13 +269,40 @@ set ::eco_macros [lmap cell [get_cells *] {
   expr {[[sta::sta_to_db_inst $cell] getMaster] ne "NULL" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? $cell : [continue]}
 }]
 
+# The worst setup of port paths at a corner, judged at the references; 1e9 where none is near.
+proc port_setup_worst {corner} {
+  set worst 1e9
+  if {![dict size $::port_offsets]} {
+    return $worst
+  }
+  foreach path [find_timing_paths -path_delay max -corner $corner \
+      -slack_max [expr {$::setup_target + [port_penalty] + 20.0}] -group_path_count 1000 -endpoint_path_count 1] {
+    if {[[get_property $path startpoint] is_top_level_port] || [[get_property $path endpoint] is_top_level_port]} {
+      set worst [expr {min($worst, [get_property $path slack] + [port_correction $path max $corner])}]
+    }
+  }
+  return $worst
+}
+
 set summary [open $::env(REPORTS_DIR)/eco_rounds.txt a]
+# The worst setup at each corner, port paths judged at the references, is kept for the round's
+# end test.
+set ::summary_worst {}
 proc timing_summary {summary tag} {
+  set lines {}
   foreach corner $::corners {
     set scene [sta::find_scene $corner]
-    set line [format "%-10s %-5s setup %7.1f ps  TNS %8.1f ps  hold %7.1f ps" $tag $corner \
+    dict set ::summary_worst $corner [worst $corner max]
+    lappend lines [format "%-10s %-5s setup %7.1f ps  TNS %8.1f ps  hold %7.1f ps" $tag $corner \
       [worst $corner max] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
       [worst $corner min]]
+  }
+  foreach corner $::corners line $lines {
+    if {[dict size $::port_offsets]} {
+      set port_worst [port_setup_worst $corner]
+      dict set ::summary_worst $corner [expr {min([dict get $::summary_worst $corner], $port_worst)}]
+      append line [format "  port setup at the references %7.1f ps" $port_worst]
+    }
     utl::info FLW 951 "ECO $line"
     puts $summary $line
   }
@@ -139,14 +323,33 @@ read_parasitics $::env(RESULTS_DIR)/[expr {$round == 1 ? "6_final" : $start}].sp
 # The written constraints keep the input reference register that the tree stage chose on its
 # estimates. On top 13 that register, in the readout FIFO, came out of routing later than the
 # registers' mean, and an input path read +4.7 ps of hold at FF here against -3.8 ps in sign-off.
+# The references that the constraints choose are kept from the load's on.
 if {[env_or ECO_SDC ""] ne ""} {
   source /opt/signoff/sdc.tcl
+  array unset ::clock_arrival::chosen
   source $::env(ECO_SDC)
+}
+# The references are measured once, on the round's start. Names at this level must not be the
+# round's own (corners).
+if {[env_or ECO_PORT_REFERENCES 0]} {
+  set ::port_offsets [port_reference_offsets]
+  dict for {port_clock port_corners} $::port_offsets {
+    dict for {port_corner entry} $port_corners {
+      set line [format "port references %s %-5s: session %s, sign-off %s; early %.1f / %.1f / %.1f ps, late %.1f / %.1f / %.1f ps (session / sign-off / flat); inputs' hold %+.1f ps and setup %+.1f ps, outputs' setup %+.1f ps and hold %+.1f ps" \
+        $port_clock $port_corner [dict get $entry session] [dict get $entry signoff] \
+        [dict get $entry session_min] [dict get $entry signoff_min] [dict get $entry flat_min] \
+        [dict get $entry session_max] [dict get $entry signoff_max] [dict get $entry flat_max] \
+        [dict get $entry input_hold] [dict get $entry input_setup] [dict get $entry output_setup] \
+        [dict get $entry output_hold]]
+      utl::info FLW 949 $line
+      puts $summary "round $round $line"
+    }
+  }
 }
 set misses [timing_summary $summary "before $round"]
 set done [expr {![dict size $misses]}]
 foreach corner $::corners {
-  if {[worst $corner max] < $setup_target} {
+  if {[dict get $::summary_worst $corner] < $setup_target} {
     set done 0
   }
 }
@@ -365,12 +568,52 @@ proc window_score {setup hold target} {
   return [expr {min($setup - $::window_setup_floor, $hold - $target)}]
 }
 
-# Returns {swapped added hold_before hold_after setup_before setup_after}, or "" where the
-# endpoint is left as it was.
-proc port_window {pin target round} {
+# The endpoint's own register goes to its SLVT twin first. SDFHx1 in Liberty, at 10 ps of
+# transition on data and clock: on D, setup at SS 25.1 ps in LVT and 22.2 ps in SLVT, hold at FF
+# 4.4 and 2.1 ps, so the twin widens the window by 5.1 ps; on SI, setup 22.7 and 17.0 ps, hold
+# 4.9 and 6.4 ps, so it widens the window by 4.2 ps but takes 1.5 ps of hold, which the chain's
+# finer steps then buy back out of the setup gained. With keep set, the swap stays for the
+# window's own test at its end; else it stays only where it raises the smaller margin at once.
+# Returns {name master} of a register swapped, or "".
+proc window_register {pin target {keep 0}} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:SDF|DFF)\w+)_ASAP7_75t_(R|L)$} $master -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  lassign [window_slacks $pin] setup hold
+  if {![$inst swapMaster $twin]} {
+    return ""
+  }
+  lassign [window_slacks $pin] setup_next hold_next
+  if {!$keep && [window_score $setup_next $hold_next $target] <= [window_score $setup $hold $target]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    return ""
+  }
+  return [list [$inst getName] $master]
+}
+
+# One way through the window: with full set, the register to its twin and the chain to SLVT
+# first, else the chain as it stands. Returns {score swapped added hold_before hold_after
+# setup_before setup_after}, or "" where the endpoint is left as it was.
+proc window_attempt {pin target round full} {
   lassign [window_slacks $pin] setup_before hold_before
   set swapped {}
-  foreach inst [window_chain $pin] {
+  if {$full} {
+    set register [window_register $pin $target 1]
+    if {$register ne ""} {
+      dict set swapped {*}$register
+    }
+  }
+  set chain {}
+  if {$full} {
+    set chain [window_chain $pin]
+  }
+  foreach inst $chain {
     set master [[$inst getMaster] getName]
     set twin [slvt_twin $master]
     if {$twin eq ""} {
@@ -434,21 +677,67 @@ proc port_window {pin target round} {
     }
     return ""
   }
-  return [list [dict size $swapped] $added $hold_before $hold $setup_before $setup]
+  return [list [window_score $setup $hold $target] $swapped $added $hold_before $hold $setup_before \
+    $setup]
+}
+
+# Undoes a window_attempt's edits: its buffers out, then its cells back to their masters.
+proc window_undo {pin attempt} {
+  lassign $attempt score swapped added
+  for {set count 0} {$count < $added} {incr count} {
+    remove_stage $pin
+  }
+  set block [ord::get_db_block]
+  dict for {name master} $swapped {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
+
+# Both ways are tried, and the one that leaves the larger smaller margin stays. At 860 ps the
+# twin on the readout FIFO's SI gave 0.8 ps of setup for 1.2 ps of hold at the routed slews, and
+# the chain to SLVT took more hold again, so scan_in[33] stayed at -1.0 ps, where finer steps on
+# the chain as it stood reach the window. Returns {swapped added hold_before hold_after
+# setup_before setup_after}, or "" where the endpoint is left as it was.
+proc port_window {pin target round} {
+  set full [window_attempt $pin $target $round 1]
+  if {$full ne ""} {
+    window_undo $pin $full
+  }
+  set plain [window_attempt $pin $target $round 0]
+  if {$plain ne "" && ($full eq "" || [lindex $plain 0] >= [lindex $full 0])} {
+    set chosen $plain
+  } elseif {$full ne ""} {
+    if {$plain ne ""} {
+      window_undo $pin $plain
+    }
+    set chosen [window_attempt $pin $target $round 1]
+    if {$chosen eq ""} {
+      return ""
+    }
+  } else {
+    return ""
+  }
+  return [list [dict size [lindex $chosen 1]] {*}[lrange $chosen 2 end]]
 }
 
 # The other side of the window: an input-port endpoint whose setup at SS is under the floor
-# takes delay out of its chain, one step at a time: first an RVT or LVT buffer of the chain to
-# SLVT, then the chain's buffer nearest the pin out, never the port's own input buffer. A step
+# takes delay out of its chain, one step at a time: first its register to the SLVT twin, then an
+# RVT or LVT buffer of the chain to SLVT, then the chain's buffer nearest the pin out, never the
+# port's own input buffer. A step
 # that does not raise the smaller margin is undone, and the endpoint is left there. The 897 ps
 # rounds start from the 930 ps windows with 11.6 ps less of input budget, and repair cannot take
 # buffers out.
 proc port_window_setup {pin target} {
   lassign [window_slacks $pin] setup_before hold_before
-  set setup $setup_before
-  set hold $hold_before
   set swaps 0
   set removed 0
+  if {[window_register $pin $target] ne ""} {
+    incr swaps
+  }
+  lassign [window_slacks $pin] setup hold
   for {set step 0} {$step < 16 && $setup < $::window_setup_floor} {incr step} {
     set chain [window_chain $pin]
     set undo ""
@@ -497,9 +786,10 @@ proc port_window_setup {pin target} {
 if {!$edits_only && [env_or ECO_PORT_WINDOW 0]} {
   set window_setups 0
   set window_pins {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::window_setup_floor \
-      -group_path_count 500 -endpoint_path_count 1] {
-    if {[[get_property $path startpoint] is_top_level_port]} {
+  foreach path [find_timing_paths -path_delay max -corner slow \
+      -slack_max [expr {$::window_setup_floor + [port_penalty]}] -group_path_count 500 -endpoint_path_count 1] {
+    if {[[get_property $path startpoint] is_top_level_port]
+        && [get_property $path slack] + [port_correction $path max slow] < $::window_setup_floor} {
       lappend window_pins [get_property $path endpoint]
     }
   }
@@ -509,7 +799,7 @@ if {!$edits_only && [env_or ECO_PORT_WINDOW 0]} {
       continue
     }
     lassign $window swaps removed setup_from setup_to hold_from hold_to
-    utl::info FLW 959 [format "ECO round %d: port window at %s for setup, %d buffers to SLVT and %d out, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+    utl::info FLW 959 [format "ECO round %d: port window at %s for setup, %d cells to SLVT and %d buffers out, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
       $round [get_full_name $pin] $swaps $removed $setup_from $setup_to $hold_from $hold_to]
     incr window_setups
   }
@@ -556,7 +846,7 @@ dict for {name endpoint} [expr {$edits_only ? {} : [hold_misses]}] {
     set window [port_window $pin $target $round]
     if {$window ne ""} {
       lassign $window swapped window_cells hold_before hold_after setup_from setup_after
-      utl::info FLW 958 [format "ECO round %d: port window at %s, %d chain buffers to another Vt and %d SLVT buffers added, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+      utl::info FLW 958 [format "ECO round %d: port window at %s, %d cells of the register and its chain to another Vt and %d SLVT buffers added, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
         $round $name $swapped $window_cells $hold_before $hold_after $setup_from $setup_after]
       incr windows
       incr added $window_cells
