@@ -296,3 +296,60 @@ input-port windows: the ingest inputs at SS in flat timing (-2.48 ps) and the te
 inputs at FF (``scan_in[33]`` into the readout FIFO, ``rst_n`` into the core reset
 synchronizer's clear), where hold and setup share one short path as at the ingest inputs. These
 are the targets of the next attempt, together with the 930 ps closure's hold miss above.
+
+Attempt 2: port paths judged at the references
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The misses of attempt 1 were all on input ports, and each had read better in the rounds' own
+session than in sign-off. The rounds load three corners, so ``at_mean_arrival`` gives every port
+one reference register, the one nearest the mean at all corners at once. Sign-off loads one
+corner a session, and each corner gets the register nearest its own mean. Flat timing takes the
+mean of all 30,795 registers, of which the lanes hold 28,096. On the 860 ps result of attempt 1
+the three references were:
+
+==========  =========================  ===========================  ===========================
+corner      rounds' session            sign-off                     flat timing
+==========  =========================  ===========================  ===========================
+SS early    616.8 ps                   619.2 ps                     620.7 ps (estimate)
+SS late     701.4 ps                   702.2 ps                     706.1 ps
+FF early    410.4 ps                   408.9 ps                     409.0 ps
+FF late     465.7 ps                   464.0 ps                     467.4 ps
+==========  =========================  ===========================  ===========================
+
+We changed four things (``e0d4eb6``):
+
+- The rounds measure sign-off's register and flat timing's mean at each corner and judge every
+  path from an input or to an output port at the worse of the two. Flat timing's mean is taken
+  from the lanes' taps, their insertion and their register count. It came out 7.5 ps early at SS
+  and 3.0 ps early at FF against the flat run's own reference, because the lane's abstract
+  session drives its clock port with no transition, so those two terms are added
+  (``ECO_FLAT_LANE_TERMS``). Checked on the same database, ``scan_in[33]`` then read -1.036 ps of
+  hold at FF (sign-off -1.036 ps), ``ing_credit`` +3.924 ps of setup at SS (sign-off +3.924 ps)
+  and ``ing_data[20]`` -2.21 ps of setup at SS (flat timing -2.48 ps).
+- A port window swaps its input register to the SLVT twin. On ``ing_data_q`` this gave +4.4 ps
+  of setup at SS and +2.5 ps of hold at FF on the routed slews. On the readout FIFO's SI it gave
+  +0.8 ps of setup for -1.2 ps of hold, so each window also tries the chain as it stands and
+  keeps the better way. The windows' setup floor went from 8 ps to 4 ps, since the 8 ps covered
+  mostly the reference offset that the rounds now measure.
+- The flow bound on ``rst_n`` and ``presetn`` in the 897 and 860 ps constraints no longer counts
+  the reference register's latency. The flow read 8.9 ps of recovery at
+  ``u_core_reset.u_stage1`` where sign-off read 711 ps, so the rounds would not pad its removal
+  path (``hold -5.14 ps at u_core_reset.u_stage1/RESETN left, setup 8.83 ps takes no delay
+  cell``).
+- The scan inputs' setup is false in func, as the lanes' already was, and their hold stays timed.
+  At 860 ps ``scan_in[33]`` into the readout FIFO had 2.9 ps for setup and hold together, and one
+  Vt step of a BUFx2 in its chain cost 3.9 ps of setup at SS for 1.0 ps of hold at FF.
+
+Two extra rounds on attempt 1's 860 ps result (a scratch variant, seven threads, not a result of
+record) tested the changes before the chain was run again. After them the rounds' session read,
+at the references, +1.6 ps of port setup at SS and every input port's hold at +2.6 ps or more.
+On that scratch result, ``signoff run signoff/silverfish-eco860.toml --only
+slack,clocks,electrical`` passed every timing item::
+
+    PASS  clocks       16 of 16 items passed, 101 s
+    figures: period_ns=0.86 setup_slack_ns=0.002068 hold_slack_ns=0.002644
+    fail pending/*: nothing fails under the pending row silverfish-eco860:slack: remove the row
+
+and flat timing at 860 ps passed in func and shift at SS and FF (setup +1.38 ps at SS, hold
++2.72 ps at FF, crossing setup +7.11 ps). The results of record come from the rounds run again
+from the 930 ps closure, below.
