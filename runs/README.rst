@@ -371,3 +371,23 @@ run.
      - not run
      - 225,649 die
      - ``grade_860.rst``
+   * - top 17 860 ps, two more rounds
+     - e0d4eb6
+     - scratch rounds 5 and 6 on the 860 ps result above, port paths judged at the references; sign-off slack, clocks and electrical PASS; flat timing PASS; not a result of record
+     - +2.1 (sign-off, 860 ps), +1.38 (flat)
+     - 0
+     - +2.6 (sign-off), +2.72 (flat)
+     - 0
+     - not run
+     - 225,649 die
+     - ``grade_860.rst``
+   * - lane 860, whole sign-off
+     - e0d4eb6
+     - ``signoff run signoff/lane-eco860.toml --record`` on the 860 ps lane of the trial (its rounds unchanged): SIGNOFF PASS, 29 passed
+     - +2.4 (sign-off, 860 ps)
+     - 0
+     - +0.5 (sign-off)
+     - 0
+     - pass
+     - 22,966 die
+     - ``grade_860.rst``

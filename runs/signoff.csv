@@ -29,6 +29,21 @@ lane-eco,setup_slack_ns,0.002227
 lane-eco,synth_cells,45255
 lane-eco,timed_endpoints,15802
 lane-eco,wire_length_um,242653
+lane-eco860,bench_credit_latency_cycles,6
+lane-eco860,bench_power_end_ns,336893
+lane-eco860,bench_power_start_ns,276881
+lane-eco860,cell_area_um2,5866.37
+lane-eco860,core_area_um2,21674
+lane-eco860,die_area_um2,22965.9
+lane-eco860,excepted_endpoints,0
+lane-eco860,exceptions,4
+lane-eco860,hold_slack_ns,0.00051
+lane-eco860,period_ns,0.86
+lane-eco860,power_mw,47.762
+lane-eco860,setup_slack_ns,0.002391
+lane-eco860,synth_cells,45255
+lane-eco860,timed_endpoints,15802
+lane-eco860,wire_length_um,242891
 silverfish,bench_credit_latency_cycles,6
 silverfish,bench_power_end_ns,341787
 silverfish,bench_power_start_ns,276891
