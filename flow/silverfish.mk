@@ -239,7 +239,10 @@ $(TOP_BUILD)/eco897.odb: $(TOP_BUILD)/eco897.hash
 # The 860 ps grade starts from the 930 ps closure with the 860 ps lane, as the 897 ps stepping
 # does, and leaves the clock tree as it is.
 TOP_ECO860_ROUNDS ?= 4
-TOP_ECO860_SETTINGS = ECO_SDC=$(abspath constraints/eco860/silverfish.sdc) ECO_ISOLATE_FANOUT=32
+# The grade's windows also step their chains by drive strength within SLVT and take the path's
+# gates to SLVT (ECO_WINDOW_SIZES, flow/common/eco.tcl).
+TOP_ECO860_SETTINGS = ECO_SDC=$(abspath constraints/eco860/silverfish.sdc) ECO_ISOLATE_FANOUT=32 \
+	ECO_WINDOW_SIZES=1
 TOP_ECO860_LANE ?= build/lane/results/asap7/lane/eco860
 TOP_ECO860_INPUTS = $(TOP_BUILD)/eco.odb flow/common/eco.tcl flow/common/eco_round.tcl $(TOP_CONFIG) constraints/eco860/silverfish.sdc \
 	$(addprefix $(TOP_ECO860_LANE)/,lane_slow.lib lane_fast.lib lane_typ.lib lane_slow.hold_margin lane_fast.hold_margin lane_typ.hold_margin lane_slow.insertion lane_fast.insertion 6_final.gds 6_final.v)

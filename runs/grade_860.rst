@@ -353,3 +353,50 @@ slack,clocks,electrical`` passed every timing item::
 and flat timing at 860 ps passed in func and shift at SS and FF (setup +1.38 ps at SS, hold
 +2.72 ps at FF, crossing setup +7.11 ps). The results of record come from the rounds run again
 from the 930 ps closure, below.
+
+The chain of record then ran from the new base's finished top with the same code: ``make
+top-eco`` at eight threads, then ``make top-eco897`` and ``make top-eco860`` beside each other at
+six threads each, as ``make signoff`` runs them. The 930 ps closure's rounds ended at +2.1 ps of
+setup on their views, +3.8 ps of port setup at the references, and no hold endpoint under its
+target. Its hold buffers went from 891 to 896 (``scripts/hold_buffers.py``; 277 port-window
+buffers apart, 199 on the lanes' ``cfg_rdata`` returns). The 860 ps rounds did not converge::
+
+    after 4    slow  setup     2.6 ps  TNS      0.0 ps  hold    16.0 ps  port setup at the references    -4.9 ps
+    after 4: 73 hold endpoints under target
+
+and sign-off at 860 ps (``--only slack,clocks,electrical,frozen``) read::
+
+    setup/func/SS fail -0.004925 ns (at least 0), ing_data[14] to u_ingest.ing_data_q[14]$_DFF_P_/D;
+    21 of 6742 endpoints miss, by 0.01697 ns in all
+    hold/func/FF fail -0.002019 ns (at least 0), ing_valid to u_ingest.ing_valid_q$_SDFF_PN0_/D;
+    23 of 6772 endpoints miss, by 0.009576 ns in all
+
+with clocks, electrical and frozen passing. The scratch rounds had passed because their input
+registers were still LVT when the 860 ps rounds began, so the twin's 7 ps came where the 860 ps
+window needed it. In the chain the 930 ps rounds had already taken it, and at 860 ps the
+ingest windows summed to about 0 ps. The windows' only fine step then was a Vt step, which on a
+BUFx2 moved setup at SS four times as much as hold at FF, and a whole SLVT BUFx2 is about 8 ps of
+hold. On ``ing_valid`` and ``ing_first`` the chain of buffers also stops at the reset gate ahead of
+the register (an RVT AND2x2, 29.2 ps at SS and 12.2 ps at FF), behind which the link's input
+buffer was an LVT BUFx2. This is attempt 2's figure: -4.9 ps of setup and -2.0 ps of hold at
+860 ps, against -33.5 and -6.3 ps on the trial.
+
+Attempt 3: window steps by drive strength
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``ECO_WINDOW_SIZES`` (the 860 ps grade only, ``flow/silverfish.mk``) a window adds the SLVT
+buffer size (BUFx2 to BUFx6f) that raises its smaller margin most, steps its chain's SLVT
+buffers by size before any Vt step, and takes every other single-load cell of the path from the
+port to SLVT, gates and the input buffer among them. A trial of these steps on the chain's
+third 860 ps round (estimated, no routing, 74 input endpoints) left:
+
+=============================  ======================  ======================
+steps                          endpoints under 0 ps    worst setup / hold
+=============================  ======================  ======================
+as in attempt 2                43 of 74                -2.05 / -2.17 ps
+with size steps                3 of 74                 -0.47 / -2.17 ps
+with size steps and the path   1 of 74                 +0.85 / -0.47 ps
+=============================  ======================  ======================
+
+The 930 and 897 ps rounds do not set it, so their results above were kept, and their stage
+stamps were refreshed by hand for this build. A clean build runs them again with this code.

@@ -597,6 +597,112 @@ proc window_register {pin target {keep 0}} {
   return [list [$inst getName] $master]
 }
 
+# SIZE STEPS
+# With ECO_WINDOW_SIZES set (the 860 ps grade), a window also steps its chain by drive strength
+# within SLVT, which moves SS and FF in the ratio of an SLVT buffer. A Vt step moves SS about
+# four times as much as FF: at 860 ps one BUFx2 from SLVT to LVT took 3.9 ps of setup at SS for
+# 1.0 ps of hold at FF, and a whole SLVT BUFx2 gives about 8 ps of hold, which is more than the
+# ingest windows had left.
+set ::window_sizes [expr {[env_or ECO_WINDOW_SIZES 0] ? {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f} : {}}]
+
+# Tries every SLVT buffer of the chain at every other size and keeps the one change that raises
+# the smaller margin most; the cell's first master goes into swapped. Returns 1 where one stayed.
+proc window_size_step {pin target swapped_name} {
+  upvar $swapped_name swapped
+  lassign [window_slacks $pin] setup hold
+  set score [window_score $setup $hold $target]
+  set best ""
+  foreach inst [window_chain $pin] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx\w+)_ASAP7_75t_SL$} $master -> size]} {
+      continue
+    }
+    foreach other $::window_sizes {
+      set candidate [[ord::get_db] findMaster ${other}_ASAP7_75t_SL]
+      if {$other eq $size || $candidate eq "NULL" || ![$inst swapMaster $candidate]} {
+        continue
+      }
+      lassign [window_slacks $pin] setup_next hold_next
+      set next [window_score $setup_next $hold_next $target]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if {$next > $score + 0.1 && ($best eq "" || $next > [lindex $best 2])} {
+        set best [list $inst [$candidate getName] $next $master]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best inst other next master
+  $inst swapMaster [[ord::get_db] findMaster $other]
+  if {![dict exists $swapped [$inst getName]]} {
+    dict set swapped [$inst getName] $master
+  }
+  return 1
+}
+
+# With ECO_WINDOW_SIZES, the SLVT buffer that a window adds at its pin is the size that raises
+# the smaller margin most. Returns the cell, or "" where none raises it.
+proc window_add_buffer {pin target round} {
+  lassign [window_slacks $pin] setup hold
+  set score [window_score $setup $hold $target]
+  set best ""
+  foreach size $::window_sizes {
+    insert_buffer -buffer_cell ${size}_ASAP7_75t_SL -load_pins $pin -buffer_name eco${round}_window \
+      -net_name eco${round}_window_net
+    lassign [window_slacks $pin] setup_next hold_next
+    set next [window_score $setup_next $hold_next $target]
+    remove_stage $pin
+    if {$next > $score && ($best eq "" || $next > [lindex $best 1])} {
+      set best [list ${size}_ASAP7_75t_SL $next]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  insert_buffer -buffer_cell [lindex $best 0] -load_pins $pin -buffer_name eco${round}_window \
+    -net_name eco${round}_window_net
+  return [lindex $best 0]
+}
+
+# With ECO_WINDOW_SIZES, the full way also takes every other cell of the path from the port to
+# SLVT where its output drives this path alone: on ing_valid at 860 ps the link's input buffer
+# was an LVT BUFx2 and the reset gate ahead of the register an RVT AND2x2 (29.2 ps at SS, 12.2 ps
+# at FF), behind which the chain of buffers stops.
+proc window_path_cells {pin} {
+  set cells {}
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+  if {$path eq ""} {
+    return {}
+  }
+  set register [[sta::sta_to_db_pin $pin] getInst]
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[$point_pin is_top_level_port] || [get_property $point_pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $point_pin]
+    set inst [$iterm getInst]
+    if {$inst eq $register || [llength [window_loads [$iterm getNet]]] != 1} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc window_loads {net} {
+  return [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+}
+
+proc any_slvt_twin {master_name} {
+  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master_name -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" ? "" : [$twin getName]}]
+}
+
 # One way through the window: with full set, the register to its twin and the chain to SLVT
 # first, else the chain as it stands. Returns {score swapped added hold_before hold_after
 # setup_before setup_after}, or "" where the endpoint is left as it was.
@@ -612,6 +718,15 @@ proc window_attempt {pin target round full} {
   set chain {}
   if {$full} {
     set chain [window_chain $pin]
+    if {[llength $::window_sizes]} {
+      foreach inst [window_path_cells $pin] {
+        set master [[$inst getMaster] getName]
+        set twin [any_slvt_twin $master]
+        if {$twin ne "" && ![dict exists $swapped [$inst getName]] && [$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+          dict set swapped [$inst getName] $master
+        }
+      }
+    }
   }
   foreach inst $chain {
     set master [[$inst getMaster] getName]
@@ -626,6 +741,14 @@ proc window_attempt {pin target round full} {
   set added 0
   lassign [window_slacks $pin] setup hold
   while {$hold < $target && $added < 16} {
+    if {[llength $::window_sizes]} {
+      if {[window_add_buffer $pin $target $round] eq ""} {
+        break
+      }
+      lassign [window_slacks $pin] setup hold
+      incr added
+      continue
+    }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name eco${round}_window \
       -net_name eco${round}_window_net
     lassign [window_slacks $pin] setup_next hold_next
@@ -636,6 +759,12 @@ proc window_attempt {pin target round full} {
     set setup $setup_next
     set hold $hold_next
     incr added
+  }
+  for {set step 0} {$step < 8 && [llength $::window_sizes] && $hold < $target} {incr step} {
+    if {![window_size_step $pin $target swapped]} {
+      break
+    }
+    lassign [window_slacks $pin] setup hold
   }
   # Fine steps: where one more buffer would break the floor, the chain's buffers step back from
   # SLVT to LVT and from LVT to RVT, nearest the pin first, one at a time while hold misses its
@@ -738,7 +867,13 @@ proc port_window_setup {pin target} {
     incr swaps
   }
   lassign [window_slacks $pin] setup hold
+  set sized {}
   for {set step 0} {$step < 16 && $setup < $::window_setup_floor} {incr step} {
+    if {[llength $::window_sizes] && [window_size_step $pin $target sized]} {
+      incr swaps
+      lassign [window_slacks $pin] setup hold
+      continue
+    }
     set chain [window_chain $pin]
     set undo ""
     foreach inst $chain {
@@ -747,6 +882,16 @@ proc port_window_setup {pin target} {
       if {$twin ne "" && [$inst swapMaster [[ord::get_db] findMaster $twin]]} {
         set undo [list swap [$inst getName] $master]
         break
+      }
+    }
+    if {$undo eq "" && [llength $::window_sizes]} {
+      foreach inst [window_path_cells $pin] {
+        set master [[$inst getMaster] getName]
+        set twin [any_slvt_twin $master]
+        if {$twin ne "" && [$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+          set undo [list swap [$inst getName] $master]
+          break
+        }
       }
     }
     if {$undo eq ""} {
