@@ -203,8 +203,10 @@ define top_eco_rounds
 	$(call top_eco_orfs,$(1),$(4)) do-6_report do-gds
 endef
 
+# The 930 ps closure judges flat timing's reference at its widest (ECO_FLAT_SPREAD), which its
+# windows have room for.
 TOP_ECO_SETTINGS = ECO_SDC=$(abspath constraints/silverfish.sdc) \
-	ECO_ROUND1_TCL=$(abspath flow/silverfish/clock_balance.tcl)
+	ECO_ROUND1_TCL=$(abspath flow/silverfish/clock_balance.tcl) ECO_FLAT_SPREAD=1
 TOP_ECO897_SETTINGS = ECO_SDC=$(abspath constraints/eco/silverfish.sdc) ECO_ISOLATE_FANOUT=32
 
 TOP_ECO_LANE ?= build/lane/results/asap7/lane/eco

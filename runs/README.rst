@@ -391,3 +391,43 @@ run.
      - pass
      - 22,966 die
      - ``grade_860.rst``
+   * - top 18 930 ps closure
+     - e0d4eb6
+     - new base's 930 ps rounds again, port paths judged at the references, input registers to SLVT; whole sign-off 27 passed, crossings (32 lane scan inputs made asynchronous by the first func exception) and a stale pending row failed, both passing after the fix; flat timing FAIL by 1.33 ps (flat reference a FIFO register); 896 hold buffers
+     - +2.1 (sign-off)
+     - 0
+     - +3.2 (sign-off), +3.39 (flat)
+     - 0
+     - pass
+     - 225,649 die
+     - ``grade_860.rst``
+   * - top 18 897 ps
+     - e0d4eb6
+     - four 897 ps rounds on top 18; whole sign-off passed every check that had ended (drc still running at the notes); flat timing PASS; 183 instances touched (1.41%)
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - 0
+     - running
+     - 225,649 die
+     - ``grade_860.rst``
+   * - top 18 860 ps, attempt 2
+     - e0d4eb6
+     - four 860 ps rounds on top 18; sign-off slack FAIL (setup -4.9 ps at ing_data[14], hold -2.0 ps at ing_valid), clocks, electrical, frozen PASS
+     - -4.9 (sign-off, 860 ps)
+     - 
+     - -2.0 (sign-off)
+     - 0
+     - not run
+     - 225,649 die
+     - ``grade_860.rst``
+   * - top 18 860 ps, attempt 3
+     - 99c0db6
+     - four 860 ps rounds on top 18 with window size steps and path cells to SLVT; sign-off slack, clocks, electrical, frozen PASS; flat timing PASS; ECO count FAIL (780 instances, 6.01%, budget 519)
+     - +3.1 (sign-off, 860 ps), +2.93 (flat)
+     - 0
+     - +1.7 (sign-off), +3.39 (flat)
+     - 0
+     - not run
+     - 225,649 die
+     - ``grade_860.rst``

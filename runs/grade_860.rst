@@ -400,3 +400,66 @@ with size steps and the path   1 of 74                 +0.85 / -0.47 ps
 
 The 930 and 897 ps rounds do not set it, so their results above were kept, and their stage
 stamps were refreshed by hand for this build. A clean build runs them again with this code.
+
+``make top-eco860`` at six threads from the same 930 ps closure (``99c0db6``, whose code is
+exactly that of the run) ended its four rounds at +3.1 ps of setup on the views, +2.4 ps of
+port setup at the references and every input port's hold at +1.7 ps or more. Sign-off at 860 ps
+(``--only slack,clocks,electrical,frozen``) and flat timing at 860 ps then passed::
+
+    figures: period_ns=0.86 setup_slack_ns=0.003052 hold_slack_ns=0.0017
+    flat timing 6_final_860ps: PASS
+
+but the ECO instance count (``make eco-count-top ECO_COUNT_TOP_RESULT=.../eco860``) failed on
+the first round::
+
+    resized            694   5.35%  other size of the same function (e.g. _07225_, _08965_, eco2_window10164)
+    touched            780   6.01%  budget 4% of 12984 base instances is 519
+    ECO COUNT FAIL silverfish: 780 instances touched, over the budget of 519
+
+The first round's setup repair resized 1,026 instances (``RSZ-0051 ... 979 up``) on this 930 ps
+closure, where attempt 1's first round had resized 59 on its own closure, from about the same
+worst setup (-67.9 against -67.5 ps, TNS -2,349 against -1,946 ps). Attempt 2's chain had the
+same first round. Why this closure's 860 ps paths take so many upsizes was not found in this
+session, so the grade stays open on the instance budget, with its timing met.
+
+=========================================  ==================  ==================  ==================
+860 ps, new base                           attempt 1           attempt 2           attempt 3
+=========================================  ==================  ==================  ==================
+sign-off setup at SS                       +1.5 ps             -4.9 ps             +3.1 ps
+sign-off hold at FF                        -1.0 ps             -2.0 ps             +1.7 ps
+sign-off removal at FF, shift              -6.9 ps             pass                pass
+clocks, electrical, frozen                 pass (frozen not    pass                pass
+                                           run)
+flat setup at SS / hold at FF              -2.48 / -0.96 ps    not run             +2.93 / +3.39 ps
+flat crossing setup                        +7.11 ps            not run             +6.35 ps
+ECO instances touched (limit 4%)           276 (2.14%)         not run             780 (6.01%), FAIL
+=========================================  ==================  ==================  ==================
+
+The 930 and 897 ps revisions on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/silverfish.toml --record`` on the 930 ps closure passed 27 checks and
+failed two. The pending row for its hold at FF no longer had a miss under it, and ``crossings``
+failed on 32 lane scan inputs, which the first form of the func exception (``-from`` every
+``scan_in``) had made asynchronous::
+
+    fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to u_lane7.scan_in[3] (clk).
+
+The exception now names the top chains' ports 32 to 34, whose crossings the check does not
+list, and the lanes keep theirs at the lanes' pins. With the row removed, ``--only
+crossings,slack,exceptions,sdc,constrained --record`` passed (setup +2.1 ps, hold +3.2 ps).
+Flat timing at 930 ps failed by 1.33 ps of setup at ``ing_data[16]``::
+
+    flat timing: ports of clk count from u_readout.u_fifo.g_slot[4].word_q[1]$_DFF_P_/CLK
+    slow func at 930 ps: setup -1.33 ps, hold 14.45 ps, TNS -1.62 ps, crossing setup 5.66 ps
+
+Flat timing had counted from a top register of the readout FIFO, 712.2 ps late at SS, where the
+rounds' estimate of its mean gave 706.3 ps. The 930 ps closure's rounds therefore widen the flat
+figures to those of the top registers within 1 ps of the mean (``ECO_FLAT_SPREAD``); on this
+closure that reads 716.0 ps and -5.15 ps at ``ing_data[16]``, which its windows have room to
+repair. The setting is committed but no chain has run with it yet, and the 860 ps grade leaves
+it off, since its windows had no 4 ps to spare.
+
+The 897 ps rounds (four, six threads) passed every check of ``signoff run
+signoff/silverfish-eco.toml --record`` that had ended when these notes were written (all but
+``drc``), flat timing at 897 ps, and the ECO instance count (183 instances, 1.41%).

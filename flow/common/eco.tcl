@@ -166,6 +166,19 @@ proc port_reference_offsets {} {
         foreach side {min max} {
           dict set entry flat_$side [expr {$flat_mid * [dict get $entry session_$side] / $session_mid}]
         }
+        # Flat timing counts from whichever register lies nearest its mean, and a top register
+        # there can have a wider spread than the split above: at 930 ps on the new base it took
+        # u_readout.u_fifo.g_slot[4].word_q[1] at SS, 712.2 ps late, where the split gave
+        # 706.3 ps, and flat setup missed by 1.33 ps. With ECO_FLAT_SPREAD set, the top registers
+        # within 1 ps of the mean widen the flat figures to theirs (716.0 ps late there).
+        if {[env_or ECO_FLAT_SPREAD 0]} {
+          dict for {pin corners} $pins {
+            if {abs([dict get $corners $corner] * 1e12 - $flat_mid) <= 1.0} {
+              dict set entry flat_min [expr {min([dict get $entry flat_min], [port_edge_latency $pin $corner min])}]
+              dict set entry flat_max [expr {max([dict get $entry flat_max], [port_edge_latency $pin $corner max])}]
+            }
+          }
+        }
       }
       set min_values [list [dict get $entry signoff_min] [dict get $entry flat_min]]
       set max_values [list [dict get $entry signoff_max] [dict get $entry flat_max]]
