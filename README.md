@@ -16,7 +16,7 @@ link to a cache folder, rebuilt both levels of both revisions from the RTL to GD
 gave SIGNOFF PASS in `signoff run --release` on `lane`, `silverfish`, `lane-eco` and
 `silverfish-eco`; every own check that it ran passed, flat timing across the lane boundary at
 930 and 897 ps among them (`signoff: 25 passed, 0 failed`). `signoff/pending` was empty for that
-release; it now lists the 860 ps grade's misses.
+release; it now lists the new base's open items.
 The RTL is frozen at `45382d9`. Every figure below comes from that run (`runs/release.md`,
 `runs/release.rst`); the routed top is `runs/silverfish_top16_route.png`.
 
@@ -32,22 +32,20 @@ alike on both halves, a repair copy of a leaf buffer is tuned as a leaf of its o
 top's ECO rounds keep port windows on the ingest inputs (`runs/flat_timing.rst`).
 
 **The 860 ps speed grade (1.163 GHz) is not signed off yet.** It is a third revision on the same
-RTL, built as a timing ECO beside the 897 ps revision. A trial of the 897 ps rounds at 860 ps on
-release 1.1's databases (`runs/grade_860.rst`) closed the lane (sign-off slack +2.4 ps of setup
-and +0.5 ps of hold, 118 instances touched) but not the top: the configuration answer from
-`u_lane7` missed setup by 33.5 ps, the beat bus to the far lanes by 17.3 ps in flat timing, and
-the ingest inputs' window by 16.8 ps, all three causes in the top's base. The current commits
-build a new top base on the same RTL and lane (fences for the input, steering and answer
-registers, a clock balance at both corners with Vt steps, scan chains that keep each clock gate's
-flops together), from which all three revisions are to be built and signed off again. Its first
-build cut the top's hold buffers from 2,728 to 891, but its 930 ps closure fails sign-off hold at
-FF by 3.4 ps at 50 ingest inputs, because the input registers' leaf came out 12 ps late and the
-reference register 11 ps early at FF (`runs/grade_860.rst`, `signoff/pending`). Its 860 ps rounds
-closed the configuration answer and the beat bus (sign-off setup -33.5 -> +1.5 ps, flat crossing
-setup -17.32 -> +7.11 ps); what is left at 860 ps are input-port windows (flat setup -2.48 ps at
-the ingest inputs, hold -1.0 ps at `scan_in[33]`, removal -6.9 ps at `rst_n`). Until a base
-passes, the release is 1.1 at `230f02f`, the figures below are its own, and `make signoff` at the
-head of the tree builds the new base and the 860 ps branch.
+RTL, built as a timing ECO beside the 897 ps revision, on a new top base (same RTL and lane,
+fences for the input, steering and answer registers, a clock balance at both corners, scan
+chains that keep each clock gate's flops together), from which all three revisions are built
+again. Three attempts at the grade's input windows are recorded in `runs/grade_860.rst`. The
+third (`99c0db6`: the top's ECO rounds judge port paths at sign-off's and flat timing's reference
+registers, input registers and path cells go to SLVT, window chains step by drive strength)
+meets timing at 860 ps in sign-off (setup +3.1 ps, hold +1.7 ps, clocks, electrical and frozen
+pass) and in flat timing (setup +2.93 ps, hold +3.39 ps), but its ECO touches 780 top instances,
+6.01% against the 4% budget, so the grade is open (`signoff/pending`). On the same build the new
+base's 930 ps closure passes every sign-off check but misses flat timing by 1.33 ps at an ingest
+input, and the 897 ps revision passes sign-off, flat timing and the ECO count. The fix for the
+930 ps flat miss (`ECO_FLAT_SPREAD`) is committed and has not run yet. Until one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout passes on the new base, the release
+is 1.1 at `230f02f`, and the figures below are its own.
 
 Release 1.1 figures, all from the release run:
 
