@@ -463,3 +463,7 @@ it off, since its windows had no 4 ps to spare.
 The 897 ps rounds (four, six threads) passed every check of ``signoff run
 signoff/silverfish-eco.toml --record`` that had ended when these notes were written (all but
 ``drc``), flat timing at 897 ps, and the ECO instance count (183 instances, 1.41%).
+
+A scratch first 860 ps round with ``repair_timing -skip_last_gasp`` on the same closure resized
+the same 1,026 instances to the same end (+2.0 ps), so the upsizing comes from the main repair
+passes, not from the last-gasp phase. The next step is to find which paths take them.
