@@ -403,12 +403,12 @@ run.
      - ``grade_860.rst``
    * - top 18 897 ps
      - e0d4eb6
-     - four 897 ps rounds on top 18; whole sign-off passed every check that had ended (drc still running when this row was written, not judged); flat timing PASS; 183 instances touched (1.41%)
+     - four 897 ps rounds on top 18; ``signoff run signoff/silverfish-eco.toml --record``: SIGNOFF PASS, 30 passed; flat timing PASS; 183 instances touched (1.41%)
      - pass (sign-off)
      - 0
      - pass (sign-off)
      - 0
-     - running
+     - pass
      - 225,649 die
      - ``grade_860.rst``
    * - top 18 860 ps, attempt 2

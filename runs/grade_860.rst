@@ -460,9 +460,9 @@ closure that reads 716.0 ps and -5.15 ps at ``ing_data[16]``, which its windows 
 repair. The setting is committed but no chain has run with it yet, and the 860 ps grade leaves
 it off, since its windows had no 4 ps to spare.
 
-The 897 ps rounds (four, six threads) passed every check of ``signoff run
-signoff/silverfish-eco.toml --record`` that had ended when these notes were written (all but
-``drc``), flat timing at 897 ps, and the ECO instance count (183 instances, 1.41%).
+The 897 ps rounds (four, six threads) gave SIGNOFF PASS in ``signoff run
+signoff/silverfish-eco.toml --record`` (30 passed, figures in ``runs/signoff.csv``), and passed
+flat timing at 897 ps and the ECO instance count (183 instances, 1.41%).
 
 A scratch first 860 ps round with ``repair_timing -skip_last_gasp`` on the same closure resized
 the same 1,026 instances to the same end (+2.0 ps), so the upsizing comes from the main repair

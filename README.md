@@ -42,7 +42,8 @@ meets timing at 860 ps in sign-off (setup +3.1 ps, hold +1.7 ps, clocks, electri
 pass) and in flat timing (setup +2.93 ps, hold +3.39 ps), but its ECO touches 780 top instances,
 6.01% against the 4% budget, so the grade is open (`signoff/pending`). On the same build the new
 base's 930 ps closure passes every sign-off check but misses flat timing by 1.33 ps at an ingest
-input, and the 897 ps revision passes sign-off, flat timing and the ECO count. The fix for the
+input, and the 897 ps revision gives SIGNOFF PASS in a whole `signoff run` and passes flat timing and
+the ECO count. The fix for the
 930 ps flat miss (`ECO_FLAT_SPREAD`) is committed and has not run yet. Until one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout passes on the new base, the release
 is 1.1 at `230f02f`, and the figures below are its own.
