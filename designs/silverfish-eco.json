@@ -47,6 +47,7 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
+      "+test=reset_apb_cut",
       "+test=integration_backpressure"
     ]
   },

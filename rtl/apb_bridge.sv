@@ -26,13 +26,15 @@ module apb_bridge (
 );
 
   // PIN REGISTERS
-  // APB holds address, data and strobes until pready, so these registers also serve as the
-  // request held stable for the core while req is high.
+  // The words stop loading at the edge that starts an access, so the request holds the samples
+  // taken with the psel_q that started it. A master reset by presetn may change its pins
+  // before this bridge leaves its own reset, and the core must not see that.
   logic        psel_q;
   logic        pwrite_q;
   logic [15:0] paddr_q;
   logic [31:0] pwdata_q;
   logic [3:0]  pstrb_q;
+  logic        words_load;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -43,10 +45,12 @@ module apb_bridge (
   end
 
   always_ff @(posedge pclk) begin
-    pwrite_q <= pwrite;
-    paddr_q  <= paddr;
-    pwdata_q <= pwdata;
-    pstrb_q  <= pstrb;
+    if (words_load) begin
+      pwrite_q <= pwrite;
+      paddr_q  <= paddr;
+      pwdata_q <= pwdata;
+      pstrb_q  <= pstrb;
+    end
   end
 
   // SYNCHRONIZERS
@@ -117,8 +121,9 @@ module apb_bridge (
   logic        pslverr_q;
   logic [31:0] prdata_q;
 
-  assign answer = (state_q == BRIDGE_BUSY) & ack_sync;
-  assign refuse = (state_next == BRIDGE_DOWN);
+  assign words_load = (state_next != BRIDGE_BUSY);
+  assign answer     = (state_q == BRIDGE_BUSY) & ack_sync;
+  assign refuse     = (state_next == BRIDGE_DOWN);
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -145,5 +150,9 @@ module apb_bridge (
   assign req_wdata  = pwdata_q;
   assign req_write  = pwrite_q;
   assign req_strobe = pstrb_q;
+
+  // ASSERTIONS
+  request_held: assert property (@(posedge pclk) disable iff (!rst_n)
+    !req_q || $stable({pwrite_q, paddr_q, pwdata_q, pstrb_q}));
 
 endmodule

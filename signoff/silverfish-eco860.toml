@@ -104,7 +104,7 @@ reason = "core acknowledge level, and the core's reset status that refuses APB a
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.req_addr*", "u_apb_bridge.req_wdata*", "u_apb_bridge.req_write*", "u_apb_bridge.req_strobe*"]
-reason = "address, write data, write flag and strobes are held while the request is high, and the core takes them only on the synchronized request"
+reason = "address, write data, write flag and strobes stop loading at the edge that raises the request and are unchanged while it is high, and the core takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -172,9 +172,10 @@ if {$shift_mode} {
 }
 
 # APB BRIDGE TO CORE (pclk to clk)
-# The request level enters a synchronizer. Address, data, write flag and strobes are held while
-# it is high, and the core takes them only once the request has passed both stages. Each path is
-# bounded to one core period, so the held bits settle before the synchronized request uses them.
+# The request level enters a synchronizer. Address, data, write flag and strobes stop loading at
+# the edge that raises it and stay unchanged until it falls, and the core takes them only once the
+# request has passed both stages. Each path is bounded to one core period, so the held bits settle
+# before the synchronized request uses them.
 set req_sync [get_pins {u_registers.u_req_sync.stage1_q*/D}]
 set held_request [get_cells {u_apb_bridge.req_addr* u_apb_bridge.req_wdata* u_apb_bridge.req_write* u_apb_bridge.req_strobe*}]
 # Request into its synchronizer.
