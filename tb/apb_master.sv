@@ -43,6 +43,7 @@ module apb_master (
   int          last_wait = 0;
   logic [31:0] last_data = 32'h0;
   bit          direct = 1'b0;
+  bit          reset_clears_data = 1'b0;  // pwdata clears with psel and penable
 
   initial begin
     psel = 1'b0;
@@ -59,9 +60,13 @@ module apb_master (
     $display("BENCH FAIL cycle %0d apb: %s", cycle, message);
   endfunction
 
+  // A requester whose registers clear on presetn may also drop its write data at once, while
+  // the bridge still runs for a few edges before its own reset arrives.
   always @(negedge presetn) begin
     psel = 1'b0;
     penable = 1'b0;
+    if (reset_clears_data)
+      pwdata = 32'h0;
   end
 
   // One transfer, driven from the current falling edge. Returns at the falling edge where

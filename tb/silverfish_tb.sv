@@ -180,6 +180,7 @@ module silverfish_tb;
   longint watchdog_cycles = 64'd2_000_000;
   longint reset_release_cycle = 0;
   int     snapshot_cycles = -1;
+  int     apb_reset_cycles = 16;          // +apb_reset_cycles, presetn length of the first cut
   bit     report_latency = 1'b0;
   bit     finished = 1'b0;
 
@@ -1420,6 +1421,114 @@ module silverfish_tb;
       end
     endtask
 
+    // APB RESET CUTTING A WRITE
+    // The master clears psel, penable and pwdata as presetn falls and keeps paddr, pwrite and
+    // pstrb, while the bridge runs on for three pclk edges until its own reset arrives. Each
+    // trial cuts a write to CONFIG or to a staging word of lane 5 just after the edge that
+    // samples its setup phase, or one or two edges later in the access phase. presetn then
+    // stays low for 16 to 25 pclk cycles, and the target must read its old or its new value.
+    // In the first six trials the bridge is idle when the write starts. In the others the
+    // write follows the previous one at once, and the bridge, still waiting for the core to
+    // drop ack, starts the request late or misses it.
+    task automatic run_reset_apb_cut();
+      logic [15:0] address[2];
+      logic [31:0] known[2];
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          target;
+      int          cut;
+      int          length;
+      int          accesses;
+      int          applied[3];
+      watchdog_cycles = 60_000;
+      if (apb_reset_cycles < 16 || apb_reset_cycles > 25) begin
+        fail($sformatf("+apb_reset_cycles=%0d is outside 16 to 25", apb_reset_cycles));
+        return;
+      end
+      power_on_reset(0);
+      check_initial_credits(1'b1);
+      u_apb.reset_clears_data = 1'b1;
+
+      address[0] = CONFIG_ADDRESS;
+      address[1] = lane_address(5, GAIN_SEED + 1);
+      known = '{32'h0, 32'h0};
+      applied = '{0, 0, 0};
+      apb_write(lane_address(5, TABLE_INDEX), 32'd40);
+
+      for (int trial = 0; trial < 12; trial++) begin
+        target = trial % 2;
+        cut = (trial / 2) % 3;
+        length = 16 + (apb_reset_cycles - 16 + 7 * trial) % 10;
+        if (target == 0) begin
+          old_value = 32'h60 + 32'(trial);
+          new_value = 32'h10 + 32'(trial);
+        end
+        else begin
+          old_value = 32'h7100_0000 + 32'(trial);
+          new_value = 32'h1E00_0000 + 32'(trial);
+        end
+        apb_write(address[target], old_value);
+        known[target] = old_value;
+        if (trial < 6)
+          wait_pclk(8);
+        accesses = u_apb.accesses;
+
+        // cut
+        fork
+          begin
+            apb_write_any(address[target], new_value);
+          end
+          begin
+            wait (psel === 1'b1 && penable === 1'b0);
+            @(posedge pclk);
+            repeat (cut)
+              @(posedge pclk);
+            #(PCLK_PERIOD_NS / 10.0);
+            presetn = 1'b0;
+
+            // The bridge outputs are judged from the third edge, once its own reset is in.
+            for (int n = 0; n <= length; n++) begin
+              @(negedge pclk);
+              if (n >= 3 && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0))
+                fail($sformatf("trial %0d: pready %b, pslverr %b, prdata %08h during the APB reset", trial, pready, pslverr, prdata));
+            end
+            presetn = 1'b1;
+          end
+        join
+        if (u_apb.accesses != accesses)
+          note($sformatf("trial %0d: the write completed before the cut", trial));
+
+        // first cycle after the reset
+        apb_now(1'b0, address[target], 32'h0, data, error, aborted);
+        if (aborted || error) begin
+          fail($sformatf("trial %0d: read of %04h in the first cycle after the APB reset %s", trial, address[target], aborted ? "did not complete" : "gave pslverr"));
+        end
+        else if (data != old_value && data != new_value) begin
+          fail($sformatf("trial %0d: %04h reads %08h after a write of %08h over %08h was cut %0d edges after its setup phase, presetn low %0d cycles",
+                         trial, address[target], data, new_value, old_value, cut, length));
+        end
+        else if (data == new_value) begin
+          applied[cut]++;
+        end
+        if (!aborted && !error)
+          known[target] = data;
+        if (u_apb.last_wait > 16)
+          fail($sformatf("trial %0d: first access after the APB reset waited %0d pclk cycles", trial, u_apb.last_wait));
+
+        // both targets hold
+        apb_check(address[target], known[target], 32'hFFFF_FFFF);
+        apb_check(address[1 - target], known[1 - target], 32'hFFFF_FFFF);
+      end
+      note($sformatf("cut writes applied: %0d of 4 at the setup edge, %0d and %0d of 4 one and two edges later", applied[0], applied[1], applied[2]));
+
+      // staging writes commit nothing
+      apb_check(lane_address(5, TABLE_INDEX), 32'd40, 32'hFFFF_FFFF);
+      apb_check(lane_address(5, LANE_STATUS), 32'h0, 32'hFFFF_FFFF);
+    endtask
+
     // INTEGRATION AND BACK-PRESSURE
     // Round 0 gives lanes 0 and 3 to 7 a snapshot of integration 1, with the sync for round 1
     // in the middle of the round, and so does round 1 for integration 2. Lanes 1 and 2 stay
@@ -1622,6 +1731,8 @@ module silverfish_tb;
       cases = "tests/cases";
     if (!$value$plusargs("processors=%d", processors))
       processors = 4;
+    if (!$value$plusargs("apb_reset_cycles=%d", apb_reset_cycles))
+      apb_reset_cycles = 16;
     required_snapshot_cycles = (1024 + processors - 1) / processors * 256;
     $display("silverfish_tb: test %s, clk period %0.3f ns, cases %s, %0d processors", test_name, period_ns, cases, processors);
     if (processors < 3 || processors > 6) begin
@@ -1638,6 +1749,7 @@ module silverfish_tb;
       "apb":          bench.run_apb();
       "reset_core":   bench.run_reset_core();
       "reset_apb":    bench.run_reset_apb();
+      "reset_apb_cut": bench.run_reset_apb_cut();
       "integration_backpressure": bench.run_integration_backpressure();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
