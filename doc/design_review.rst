@@ -130,12 +130,22 @@ marked as not run.
      - ``+test=integration_backpressure``
      - passes in the sign-off bench
    * - S4
-     - The asynchronous reset assertion reaches synchronous-reset flops with different delays.
-       An APB request flop can capture 1 while its address bits capture 0.
+     - A reset of ``presetn`` alone changes a core register. The asynchronous assertion
+       reaches synchronous-reset flops with different delays. When ``presetn`` falls just after
+       the edge that samples a write's setup phase, the master, reset with it, clears ``psel``,
+       ``penable`` and ``pwdata`` while the bridge still runs, and the bridge sends the core a
+       write of the cleared data.
      - medium, spurious register access
-     - Two ordinary flops after each reset synchronizer make the assertion clocked.
-     - ``+test=reset_core``, ``+test=reset_apb``, sign-off timing of the reset paths
-     - passes in the sign-off bench, reset path timing not run yet
+     - Two ordinary flops after each reset synchronizer make the assertion clocked. The bridge
+       holds its address, data, write flag and strobes from the edge that raises ``req`` until
+       ``req`` falls, so a request carries the pins sampled with the ``psel`` that started it.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_apb_cut`` (a master that
+       clears ``psel``, ``penable`` and ``pwdata`` with ``presetn`` has writes to ``CONFIG``
+       and to a lane staging word cut at the end of the setup phase and one and two cycles
+       later, and each read-back must give the old or the new value), sign-off timing of the
+       reset paths
+     - ``reset_core`` and ``reset_apb`` pass in the sign-off bench, ``reset_apb_cut`` was not
+       part of that run, reset path timing not run yet
    * - S5
      - Two running lanes on one channel both take a beat and both return a credit, and the link
        gains credits until a buffer is overwritten.

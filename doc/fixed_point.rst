@@ -52,7 +52,8 @@ once and wrapped.
 - Accumulation: ``acc_k = wrap24(sum of y_k over the 256 antennas)``, I and Q separately.
 - Power: ``min((accI² + accQ²) >> shift, 2^32 - 1)``. The shift floors.
 - Pixel: the first snapshot of an image writes the power, and every later one writes
-  ``min(pixel + power, 2^32 - 1)``. Either saturation sets the image's saturation flag.
+  ``min(pixel + power, 2^32 - 1)``. Either saturation, a value above ``2^32 - 1``, sets the
+  image's saturation flag.
 - Valid mask: only slots with ``sP + k < 1024`` are written.
 
 Phasor recursion

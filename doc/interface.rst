@@ -173,8 +173,8 @@ Credits
 ~~~~~~~
 
 The link has exactly 8 credits. The channelizer may launch one beat for each credit it holds, at
-most one per cycle, and each cycle with ``ing_credit`` = 1 returns one credit. A beat sent without
-a credit has no defined effect.
+most one per cycle. A credit may be spent at the edge that samples it. Each cycle with
+``ing_credit`` = 1 returns one credit. A beat sent without a credit has no defined effect.
 
 After the core reset ends, the imager holds the link for 64 cycles and then sends the 8 initial
 credits in 8 consecutive cycles. Beats that arrive while the core is in reset are ignored and
@@ -242,8 +242,9 @@ Starting and stopping a lane
 A lane starts and stops with the run bit of its ``LANE_CTRL``.
 
 - Stop. The lane discards its waiting snapshots, the open one and the one being streamed, and
-  discards its open image. An image that is already ready stays and is read out. All 256 words
-  become free and the lane releases all its withheld credits. From the stop on, the lane's beats
+  discards its open image. An image that is already ready stays and is read out. A closed image
+  whose last pixel writes have not yet retired also stays and becomes ready. All 256 words become
+  free and the lane releases all its withheld credits. From the stop on, the lane's beats
   are dropped by steering. A beat that was already on its way to the lane is dropped by the lane
   with a fresh credit and is not counted anywhere.
 - Start. The lane has no open image, so the first snapshot it streams starts a new image and
@@ -407,8 +408,10 @@ Word w of the window is at lane address ``cfg_addr`` = w. Every register resets 
    * - 0x00
      - ``LANE_STATUS``
      - RO
-     - [0] running, [1] image ready, [2] image open, [6:3] complete snapshots waiting (not
-       counting the one being streamed), [15:8] withheld credits
+     - [0] running, [1] image ready, [2] image open, [6:3] complete snapshots waiting, [15:8]
+       withheld credits. [6:3] does not count the snapshot at the head of the stream, which
+       leaves the count when the stream's read-ahead begins it, also while the stream waits
+       before it.
    * - 0x01
      - ``FRAMING_ERRORS``
      - RO
@@ -490,10 +493,12 @@ Each reset must be held low for at least 16 cycles of its own clock with the clo
    * - APB
      - the bridge keeps running. An access answers with ``pslverr`` while the bridge sees the
        core in reset. An access in flight when the reset starts completes either normally or
-       with ``pslverr``. Around the release, see `Timing relations`_.
-     - ``pready``, ``pslverr`` and ``prdata`` are 0 during reset. A write in flight is applied
-       exactly once if its request had reached the core, and not at all otherwise. An access
-       under way when the bridge leaves reset completes normally.
+       with ``pslverr``. Around the start and the release, see `Timing relations`_.
+     - ``presetn`` resets the master too, as in APB4, so the master ends any access when
+       ``presetn`` falls. A write under way then is applied once, with its own address and
+       data, or not at all. ``pready``, ``pslverr`` and ``prdata`` are 0 from the third
+       ``pclk`` edge after ``presetn`` falls until the reset ends. An access that starts
+       during the reset completes normally after it.
 
 Where requests meet
 -------------------
@@ -507,8 +512,8 @@ Where requests meet
      - outcome
    * - voltage SRAMs of a lane
      - ingest write and stream read in one cycle
-     - the write wins and the read is deferred. The read-ahead queue hides it, and throughput is
-       unchanged.
+     - the write wins and the read is deferred. The read-ahead queue hides up to 32 consecutive
+       writes (see `Timing relations`_).
    * - gain/seed and step tables
      - register window access and a running lane
      - refused with ``pslverr``, no effect
@@ -553,17 +558,27 @@ Timing relations
      - edge 6 (fresh-credit latency 6 cycles)
    * - first edge that samples ``rst_n`` high to the launch of the first initial credit
      - at least 64 and at most 72 edges, of which the reset synchronizer takes 4
+   * - ``rst_n`` high to the first ``snap_sync`` pulse that counts
+     - a ``snap_sync`` pulse counts from the fifth edge that samples ``rst_n`` high. The reset
+       synchronizer takes the first four.
    * - idle bound: the channelizer holds all 8 credits after the link has been idle, with every
        lane at 8 or more free words, for
      - 32 cycles
    * - APB wait, from the first cycle of the access phase or the end of ``presetn``, whichever
        is later, to ``pready``
      - at most 16 ``pclk`` cycles
+   * - ``presetn`` high to refusals without wait states
+     - an access whose setup phase starts within 6 ``pclk`` cycles may wait, within the bound,
+       even when refused
+   * - ``rst_n`` low to the core seen in reset by the bridge
+     - an access that starts within 4 ``pclk`` cycles may complete normally or with
+       ``pslverr``. Later ones are refused at once.
    * - ``rst_n`` high to the core seen out of reset by the bridge
      - an access that starts within 4 ``pclk`` cycles may complete with ``pslverr`` and no
        effect, or normally. Later accesses complete normally.
    * - lane: streaming time of one snapshot, back to back
-     - ceil(1024/P) x 256 cycles, 65,536 at P = 4
+     - ceil(1024/P) x 256 cycles, 65,536 at P = 4, while the lane receives at most 32 beats in
+       any 64 cycles. Each further beat of a longer run adds up to one cycle.
    * - lane: ``vin_valid`` high in cycle t to ``vin_credit`` high
      - cycle t + 2
    * - lane: ``cfg_req`` high in cycle t to ``cfg_ack`` high
@@ -623,7 +638,8 @@ lane and ``vin_valid`` only to the selected one.
    * - ``cfg_run``
      - in
      - 1
-     - level, the lane runs
+     - level, the lane runs. Sampled with ``vin_valid``, so a beat is taken when ``cfg_run`` is
+       high in its cycle.
    * - ``cfg_shift``
      - in
      - 5
@@ -679,7 +695,7 @@ lane and ``vin_valid`` only to the selected one.
    * - ``img_addr``
      - in
      - 9
-     - with ``img_req``, data word 0 to 511 in packet order
+     - with ``img_req``, data word 0 to 511, read in any order and any number of times
    * - ``img_done``
      - in
      - 1

@@ -67,13 +67,19 @@ Resets and modes
 clock: two flops with asynchronous clear, a mux that selects the raw pin when ``test_mode`` is
 high, and two ordinary flops that give the clocked reset (``core_rst_n`` and ``apb_rst_n``). The
 two ordinary flops make the assertion synchronous as well as the release. Without them, an
-asynchronous assertion reaches the synchronous-reset flops with different delays, and an APB
-request flop can capture 1 while its address bits capture 0.
+asynchronous assertion would reach the synchronous-reset flops at different times within a cycle.
+They also delay the assertion. The APB bridge and the core registers run on for two edges after
+their reset pin falls and enter reset at the third.
 
 Every other flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset. The reset to the lanes is pipelined through the central channel like the other lane-bound
 signals, with the same number of stages to every lane, and each lane registers it once at its
 port.
+
+``presetn`` also resets the APB master, which may clear ``psel`` and ``pwdata`` while the bridge
+still runs. The bridge therefore stops loading its address, write data, write flag and strobe
+registers at the edge that raises ``req`` and holds them until ``req`` falls. A request thus
+carries the pin values sampled together with the ``psel`` that started it.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +196,7 @@ A lane processes one snapshot at a time. The 1,024 pixels are taken in segments 
 pixels in raster order (n = 32 x row + column), and for every segment all 256 antennas stream
 through the array, one antenna per cycle. A snapshot therefore takes ceil(1024/P) x 256 cycles.
 The stream runs without a gap across segments and snapshots while the next snapshot is complete
-in the buffer.
+in the buffer and the lane receives at most 32 beats in any 64 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +210,10 @@ in the buffer.
    * - voltage buffer
      - eight 32-word slots in ``u_volt_lo`` (antennas 0 to 3 of a beat) and ``u_volt_hi``
        (antennas 4 to 7), address slot x 32 + beat. The ingest write has priority. The stream
-       reads eight antennas per access into a read-ahead queue that covers a 32-beat burst to
-       this lane. Ingest never slows the stream.
+       reads eight antennas per access into a read-ahead queue that covers a run of 32
+       consecutive writes. A longer run delays the stream by up to one cycle for each further
+       beat. Once the queue is empty, a lane that receives a beat in every cycle does not stream
+       until the run ends.
    * - stream control
      - slot bookkeeping, segment and antenna counters, table and phasor reads, and the segment
        flags

@@ -1,0 +1,78 @@
+APB write cut by presetn
+========================
+
+A reset of ``presetn`` alone must leave the core registers as they were, or apply a write in
+flight once. With a master whose PSEL, PENABLE and PWDATA registers clear as ``presetn`` falls,
+the bridge of ``f696b5e`` applied a write of 0 that the master never issued.
+
+Cause
+-----
+
+The bridge loaded its pin registers, which are also the request words, at every ``pclk`` edge.
+It starts an access on ``psel_q`` as sampled one edge earlier, so the request took its words
+from the pins one edge after the edge that saw the access. When ``presetn`` falls just after the
+edge that samples a write's setup phase, the master's write data is already 0 at the next edge,
+and the bridge's own reset arrives only at the third edge through the two plain flops of
+``reset_sync``. The core then captured the request on its synchronized ``req`` and executed it.
+
+Fix
+---
+
+The words now load only while the bridge's next state is not BUSY (``89c3c61``), so they come
+from the same samples as the ``psel_q`` that starts the access and stay unchanged while ``req``
+is high. The assertion ``request_held`` in the bridge checks the second half. We checked the
+other registers that carry a request or an answer between ``pclk`` and ``clk`` for the same
+order of load and decision: the core's captured request loads on the synchronized request, whose
+words are held, and its answer words load at the edge that raises ``ack``, so neither has it.
+
+Bench runs
+----------
+
+The test ``reset_apb_cut`` (``c2f9d7f``) cuts a write to ``CONFIG`` and one to lane 5's
+``GAIN_SEED_1`` at the setup-phase edge and one and two edges later, six trials each, with
+``presetn`` low for 16 to 25 ``pclk`` cycles. The read-back must be the old or the new value.
+It was built with the sign-off bench's Verilator command in a scratch tree.
+
+On the bridge of ``f696b5e``::
+
+    BENCH FAIL cycle 690 reset_apb_cut: trial 0: 0004 reads 00000000 after a write of 00000010 over 00000060 was cut 0 edges after its setup phase, presetn low 16 cycles
+    BENCH FAIL cycle 1399 reset_apb_cut: trial 1: 6024 reads 00000000 after a write of 1e000001 over 71000001 was cut 0 edges after its setup phase, presetn low 23 cycles
+    BENCH FAIL reset_apb_cut: 2 errors
+
+The bench stops 2,000 cycles after its first error. A scratch copy without that stop failed 4 of
+the 12 trials, the other two in the back-to-back round at one edge into the access phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - ``f696b5e``
+     - ``89c3c61``
+   * - ``reset_apb_cut``, reset length 16
+     - FAIL, 2 errors
+     - PASS
+   * - ``reset_apb_cut``, reset lengths 19 and 25
+     - FAIL (21: 2 errors)
+     - PASS
+   * - ``apb``, ``reset_apb``
+     -
+     - PASS
+   * - ``signoff run --only lock,design,bench`` (9 tests)
+     -
+     - PASS, 13 of 13 items
+
+On the mended bridge the cut write was applied in 2 of 4 trials at the setup-phase edge and in
+every trial one and two edges later.
+
+Not covered
+-----------
+
+- A write applied twice would read as the new value, since both targets are plain staging
+  words. ``reset_apb`` judges commit words, but with a master that keeps PWDATA.
+- A master whose reset lands within a flop's setup or hold window of a ``pclk`` edge can give a
+  request whose bits mix old and new samples. A zero-delay bench cannot show it, and the bench
+  cuts 1 ns after the edge.
+- ``pready`` can rise for one cycle after ``presetn`` falls, when the core answers an access cut
+  two edges into its access phase before the bridge's own reset arrives. The bench judges the
+  outputs from the third edge on.
