@@ -76,3 +76,9 @@ Not covered
 - ``pready`` can rise for one cycle after ``presetn`` falls, when the core answers an access cut
   two edges into its access phase before the bridge's own reset arrives. The bench judges the
   outputs from the third edge on.
+- ``reset_apb`` holds ``presetn`` low for 3 ``pclk`` cycles, below the 16 that the interface
+  asks for.
+- Found by reading the RTL and not simulated: a table commit that has reached a lane when
+  ``rst_n`` falls can still write the table SRAM one cycle before the lane's reset arrives,
+  while the access ends with ``pslverr``. The interface says that a write with ``pslverr`` has
+  no effect.
