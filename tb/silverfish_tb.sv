@@ -1283,6 +1283,37 @@ module silverfish_tb;
       apb_read_error(DROPPED_ADDRESS);
       check_prompt();
       note($sformatf("accesses during the core reset took %0d pclk cycles in the access phase", u_apb.last_wait + 1));
+
+      // Long after the reset is seen, every access is refused with no wait state. Idle gaps of
+      // 0 to 3 pclk cycles start the accesses on both even and odd cycles, so a refusal that
+      // comes only every other cycle shows up as a wait.
+      for (int i = 0; i < 12; i++) begin
+        logic [15:0] address;
+        logic [31:0] write_data;
+        bit          write;
+        wait_pclk(i % 4);
+        case (i % 3)
+          0: begin
+            write = 1'b0;
+            address = lane_ctrl_address(5);
+            write_data = 32'h0;
+          end
+          1: begin
+            write = 1'b1;
+            address = CONFIG_ADDRESS;
+            write_data = 32'h66;
+          end
+          default: begin
+            write = 1'b1;
+            address = lane_ctrl_address(5);
+            write_data = lane_ctrl('h25, 1'b1, 1);
+          end
+        endcase
+        apb_now(write, address, write_data, data, error, aborted);
+        if (aborted || !error || u_apb.last_wait != 0 || data != 32'h0)
+          fail($sformatf("access %0d to %04h (write %0d) during the core reset: pslverr %0d, %0d wait states, prdata %08h",
+                         i, address, write, error, u_apb.last_wait, data));
+      end
       wait_cycles(100);
 
       // release at a falling edge of pclk, with a write in the first pclk cycle after it
