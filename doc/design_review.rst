@@ -144,8 +144,10 @@ marked as not run.
        and to a lane staging word cut at the end of the setup phase and one and two cycles
        later, and each read-back must give the old or the new value), sign-off timing of the
        reset paths
-     - ``reset_core`` and ``reset_apb`` pass in the sign-off bench, ``reset_apb_cut`` was not
-       part of that run, reset path timing not run yet
+     - ``reset_core`` and ``reset_apb`` pass in the sign-off bench. ``reset_apb_cut`` fails on
+       the bridge that loaded its words at every edge and passes on the one that holds them, in
+       the top's 930 ps sign-off bench (``runs/apb_reset_cut.rst``), whose slack check also times
+       the reset paths to their bound and passes
    * - S5
      - Two running lanes on one channel both take a beat and both return a credit, and the link
        gains credits until a buffer is overwritten.

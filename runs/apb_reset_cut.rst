@@ -82,3 +82,29 @@ Not covered
   ``rst_n`` falls can still write the table SRAM one cycle before the lane's reset arrives,
   while the access ends with ``pslverr``. The interface says that a write with ``pslverr`` has
   no effect.
+
+Layout runs of the mended RTL
+-----------------------------
+
+The lane's RTL is unchanged, and its runs repeated release 1.1's figures exactly. The top was
+built again from its RTL by one ``make signoff`` (``scripts/signoff.sh``) started at
+``89c3c61``, in a build that began empty, at the thread counts of the runs of record. The 860 ps
+branch of that run was stopped before its first step. Step times: the lane to GDS 75 min, the
+top to GDS 96 min (global routing needed its 30 extra iterations and ended with no overflow),
+the top's 930 ps rounds 64 min and its 897 ps rounds 45 min.
+
+The 930 ps rounds started from -37.3 ps of setup at SS (a clock balance of 69 Vt steps and
+delay stages before most leaf buffers) and ended at +6.6 ps, with +4.4 ps at the port
+references and +3.5 ps of hold at FF::
+
+    [INFO FLW-0951] ECO after 4    slow  setup     6.6 ps  TNS      0.0 ps  hold    16.7 ps  port setup at the references     4.4 ps
+    [INFO FLW-0951] ECO after 4    fast  setup   126.3 ps  TNS      0.0 ps  hold     3.5 ps  port setup at the references 1000000000.0 ps
+
+The top's whole sign-off at 930 ps passed 29 checks and failed the record check only::
+
+    fail cell_area_um2: 2357.9, recorded as 2268.3 (within 45.4)
+    fail wire_length_um: 3.8255e+05, recorded as 3.7175e+05 (within 7.44e+03)
+
+The recorded figures came from the earlier RTL's build. We renewed them with
+``signoff run signoff/silverfish.toml --only size,placement,routing,record --record``, and the
+same checks then passed without the flag.

@@ -120,3 +120,28 @@ now ``+test=power`` (the workload's first two rounds) and ``+test=integration_ba
 
 The survivors are 4, 8 and 104, as explained above, and the pending row for the lane's mutants
 is removed. Coverage in the same run was 99.7% of lines and 98.7% of branches.
+
+Top draw on the mended bridge
+-----------------------------
+
+The top's whole sign-off at 930 ps on the RTL of ``89c3c61`` drew another set::
+
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    survivor 8 (all): rtl/apb_bridge.sv:110: u_apb_bridge.state_q[1] inverted in 'state_next = BRIDGE_WAIT;', in the logic of u_apb_bridge.state_next (Yosys's $mux, pin A, bit 1 of 2)
+
+Survivor 17 is the FIFO slot clock above. Survivor 8 makes the bridge alternate between DOWN
+and BUSY while the core is in reset, so ``req`` pulses and a refusal comes only every other
+cycle. The bench's accesses during the core reset allowed up to four wait states, so none of
+them saw it. ``reset_core`` now makes 12 accesses long after the bridge sees the core in reset,
+with idle gaps of 0 to 3 ``pclk`` cycles, and requires each to be refused with no wait state
+(``5789f07``). A scratch copy of the bridge with the same change at the source line failed it
+in 8 places, and the bench as it was passed on that copy.
+
+With that bench, ``signoff run signoff/silverfish.toml --only lock,design,bench,coverage,mutants``
+drew the same set and caught survivor 8::
+
+    all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Coverage in that run was 99.8% of lines and 99.4% of branches.

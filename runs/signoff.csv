@@ -50,7 +50,7 @@ silverfish,bench_power_start_ns,276891
 silverfish,bench_snapshot_cycles,65536
 silverfish,bench_workload_end_ns,646530
 silverfish,bench_workload_start_ns,276891
-silverfish,cell_area_um2,2268.31
+silverfish,cell_area_um2,2357.92
 silverfish,core_area_um2,223477
 silverfish,die_area_um2,225649
 silverfish,excepted_endpoints,403
@@ -60,9 +60,9 @@ silverfish,max_delays_ns,0.93
 silverfish,period_ns,0.93
 silverfish,power_mw,374.976
 silverfish,setup_slack_ns,0.002108
-silverfish,synth_cells,7924
+silverfish,synth_cells,8025
 silverfish,timed_endpoints,13797
-silverfish,wire_length_um,371754
+silverfish,wire_length_um,382550
 silverfish-eco,bench_credit_latency_cycles,6
 silverfish-eco,bench_power_end_ns,339553
 silverfish-eco,bench_power_start_ns,276891
