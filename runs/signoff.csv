@@ -69,7 +69,7 @@ silverfish-eco,bench_power_start_ns,276891
 silverfish-eco,bench_snapshot_cycles,65536
 silverfish-eco,bench_workload_end_ns,633807
 silverfish-eco,bench_workload_start_ns,276891
-silverfish-eco,cell_area_um2,2265.19
+silverfish-eco,cell_area_um2,2357.91
 silverfish-eco,core_area_um2,223477
 silverfish-eco,die_area_um2,225649
 silverfish-eco,excepted_endpoints,403
@@ -79,6 +79,6 @@ silverfish-eco,max_delays_ns,0.897
 silverfish-eco,period_ns,0.897
 silverfish-eco,power_mw,382.767
 silverfish-eco,setup_slack_ns,0.004642
-silverfish-eco,synth_cells,7924
+silverfish-eco,synth_cells,8025
 silverfish-eco,timed_endpoints,13797
-silverfish-eco,wire_length_um,371696
+silverfish-eco,wire_length_um,382647
