@@ -91,7 +91,7 @@ built again from its RTL by one ``make signoff`` (``scripts/signoff.sh``) starte
 ``89c3c61``, in a build that began empty, at the thread counts of the runs of record. The 860 ps
 branch of that run was stopped before its first step. Step times: the lane to GDS 75 min, the
 top to GDS 96 min (global routing needed its 30 extra iterations and ended with no overflow),
-the top's 930 ps rounds 64 min and its 897 ps rounds 45 min.
+the top's 930 ps rounds 64 min and its 897 ps rounds 45 min (two rounds, the third finding nothing to repair).
 
 The 930 ps rounds started from -37.3 ps of setup at SS (a clock balance of 69 Vt steps and
 delay stages before most leaf buffers) and ended at +6.6 ps, with +4.4 ps at the port
@@ -105,6 +105,42 @@ The top's whole sign-off at 930 ps passed 29 checks and failed the record check 
     fail cell_area_um2: 2357.9, recorded as 2268.3 (within 45.4)
     fail wire_length_um: 3.8255e+05, recorded as 3.7175e+05 (within 7.44e+03)
 
-The recorded figures came from the earlier RTL's build. We renewed them with
-``signoff run signoff/silverfish.toml --only size,placement,routing,record --record``, and the
-same checks then passed without the flag.
+The 897 ps revision's whole sign-off passed 30 checks and failed the record check the same way
+(2,357.9 against 2,265.2 um2). The recorded figures came from the earlier RTL's build. We renewed
+them with ``signoff run CONFIG --only size,placement,routing,record --record`` for both
+revisions, and the same checks then passed without the flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 930 ps
+     - 897 ps
+   * - sign-off setup / hold, SS/TT/FF
+     - +4.95 / +3.69 ps
+     - +2.30 / +3.55 ps
+   * - flat timing, setup at SS / hold at FF
+     - +5.99 / +3.03 ps
+     - +3.93 / +0.88 ps
+   * - crossing paths, setup / hold, worst of SS and FF
+     - +16.96 / +5.97 ps
+     - +6.72 / +6.21 ps
+   * - steering / return skew by lane
+     - 21.6 / 23.0 ps
+     - 21.5 / 23.4 ps
+   * - instances touched by the 897 ps rounds, top / lane
+     -
+     - 52 (0.39%) / 34 (0.07%)
+   * - top static IR drop
+     - 1.35% (9.44 mV)
+     - 1.38% (9.63 mV)
+   * - top clock-pin slew at TT, port-register skew at SS
+     - 42.6 ps, 31.8 ps
+     - 42.6 ps, 31.6 ps
+   * - scan shift, lane and top chains
+     - PASS
+     - PASS
+
+The top has 984 hold buffers at 930 ps (``scripts/hold_buffers.py``), 256 of them on the lanes'
+``cfg_rdata`` returns.

@@ -8,47 +8,53 @@ through a complex gain and a seed-phasor multiply into a linear array of four pi
 that pass phasors neighbor to neighbor. The design is built in ASAP7 for 930 ps (1.075 GHz), and
 a timing ECO on the frozen netlist takes it to 897 ps (1.115 GHz) for the next stepping.
 
-![routed top of release 1.1: the M8 and M9 supply mesh over eight lanes in two rows of four, with the central channel across the middle](runs/silverfish_small.png)
+![routed top of the mended RTL at 930 ps: the M8 and M9 supply mesh over eight lanes in two rows of four, with the central channel across the middle](runs/silverfish_small.png)
 
-**Release 1.1 is commit `230f02f`, and the design is signed off at 930 and 897 ps.** One
-`make signoff SIGNOFF_FLAGS=--release`, from a fresh clone of that commit with `build/` an empty
-link to a cache folder, rebuilt both levels of both revisions from the RTL to GDS in 4 h 56 min and
-gave SIGNOFF PASS in `signoff run --release` on `lane`, `silverfish`, `lane-eco` and
-`silverfish-eco`; every own check that it ran passed, flat timing across the lane boundary at
-930 and 897 ps among them (`signoff: 25 passed, 0 failed`). `signoff/pending` was empty for that
-release; it now lists the new base's open items.
-The RTL is frozen at `45382d9`. Every figure below comes from that run (`runs/release.md`,
-`runs/release.rst`); the routed top is `runs/silverfish_top16_route.png`.
+**The RTL was mended at `89c3c61`, and on it the design is signed off at 930 and 897 ps.**
+The APB bridge now stops loading its request words at the edge that starts an access, so a
+master reset by `presetn` just after a write's setup phase can no longer make the core apply
+words sampled one edge later (a write of 0 to `CONFIG`, `runs/apb_reset_cut.rst`). The bench test
+`reset_apb_cut` fails on the earlier bridge and passes on this one. Releases 1.0 (`a4c2b33`) and
+1.1 (`230f02f`) carry that defect.
 
-Release 1.0 (`a4c2b33`) is the earlier release. It gave SIGNOFF PASS on the
-same four configurations, but the project's flat timing failed at both periods (-33.8 ps of
-setup and -12.0 ps of hold at SS, a return skew of 104.9 ps against 46.5 ps at 930 ps), so that
-release was never signed off; its figures are in `runs/release_1.0.md`. Release 1.1 keeps its
-RTL and the lane's layout and builds a new top: the lanes' Liberty views are written as flat
-timing reads them (input checks as derated tables on input slew, an output hold margin beside
-each view, one corner a session, no driving cell), each configuration return gate is fenced
-with its 33 registers at its lane's `cfg_rdata` pins, the lanes' side of the clock tree is built
-alike on both halves, a repair copy of a leaf buffer is tuned as a leaf of its own, and the
-top's ECO rounds keep port windows on the ingest inputs (`runs/flat_timing.rst`).
+One `make signoff` (without the release flag), started at `89c3c61` in a build that began
+empty on this machine, built the mended RTL from RTL to GDS at 930 and 897 ps on the new top base
+of the 860 ps work. Its sign-off runs read the bench of `c2f9d7f`. The lane and its 897 ps revision gave SIGNOFF PASS with the same figures
+as release 1.1. Both top revisions passed every check of their whole sign-off runs but the
+record check (30 at 897 ps, 29 and the frozen check not applying at 930 ps), which failed on
+cell area and wire length recorded from the earlier RTL's build (2,357.9 against 2,268.3 um2,
++3.9%). We renewed those figures with `signoff run --only size,placement,routing,record
+--record`, and the same checks then passed on both revisions. Every own check passed: flat
+timing, scan shift through every chain, the floorplan, scan and SLVT check, macro power and the
+ECO count at both periods. `5789f07` then added zero-wait refusals to `reset_core` for a mutant that
+this run's draw left (`runs/mutants.rst`), and `signoff run --only
+lock,design,bench,coverage,mutants` passed with it. @@WHOLE@@ The run's 860 ps branch was stopped before its first step, to keep
+the 930 and 897 ps chain within the working day, so the 860 ps revision was not rebuilt on the
+mended RTL and stays open. No release has been cut on the mended RTL. That needs one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which cannot pass while
+`signoff/pending` lists the 860 ps grade.
 
-**The 860 ps speed grade (1.163 GHz) is not signed off yet.** It is a third revision on the same
-RTL, built as a timing ECO beside the 897 ps revision, on a new top base (same RTL and lane,
-fences for the input, steering and answer registers, a clock balance at both corners, scan
-chains that keep each clock gate's flops together), from which all three revisions are built
-again. Three attempts at the grade's input windows are recorded in `runs/grade_860.rst`. The
-third (`99c0db6`: the top's ECO rounds judge port paths at sign-off's and flat timing's reference
-registers, input registers and path cells go to SLVT, window chains step by drive strength)
-meets timing at 860 ps in sign-off (setup +3.1 ps, hold +1.7 ps, clocks, electrical and frozen
-pass) and in flat timing (setup +2.93 ps, hold +3.39 ps), but its ECO touches 780 top instances,
-6.01% against the 4% budget, so the grade is open (`signoff/pending`). On the same build the new
-base's 930 ps closure passes every sign-off check but misses flat timing by 1.33 ps at an ingest
-input, and the 897 ps revision gives SIGNOFF PASS in a whole `signoff run` and passes flat timing and
-the ECO count. The fix for the
-930 ps flat miss (`ECO_FLAT_SPREAD`) is committed and has not run yet. Until one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout passes on the new base, the release
-is 1.1 at `230f02f`, and the figures below are its own.
+Figures of that run (`runs/README.rst`, rows "top 19"; the routed top is
+`runs/silverfish_top19_route.png`):
 
-Release 1.1 figures, all from the release run:
+| figure | limit | release 1.1, 930 / 897 ps | mended RTL, 930 ps | mended RTL, 897 ps |
+|---|---|---|---|---|
+| top setup / hold in sign-off, SS/TT/FF, both modes | 0 ps | +1.1 / +1.2, +2.4 / +1.4 ps | +4.95 / +3.69 ps | +2.30 / +3.55 ps |
+| top whole sign-off | SIGNOFF PASS | PASS, PASS | 29 passed, record failed on the earlier RTL's figures, passed after they were renewed | 30 passed, record failed the same way, passed after renewal |
+| lane setup / hold in sign-off | 0 ps | +4.2 / +1.0, +2.2 / +1.4 ps | +4.2 / +1.0 ps, SIGNOFF PASS | +2.2 / +1.4 ps, SIGNOFF PASS |
+| flat timing, worst setup at SS / hold at FF (project's check) | 0 ps | +5.08 / +3.62, +3.93 / +3.62 ps | +5.99 / +3.03 ps, PASS | +3.93 / +0.88 ps, PASS |
+| flat timing, the review's crossing paths, setup / hold, worst of SS and FF | 0 ps | +5.20 / +14.15, +7.19 / +20.40 ps | +16.96 / +5.97 ps | +6.72 / +6.21 ps |
+| steering / return skew by lane, worst of SS and FF | 5% of the period | 23.3 / 35.3, 23.3 / 35.4 ps | 21.6 / 23.0 ps | 21.5 / 23.4 ps |
+| instances the 897 ps rounds touch, top / lane | 4% per level | 185 (1.27%) / 34 (0.07%) | | 52 (0.39%) / 34 (0.07%) |
+| top hold buffers (`scripts/hold_buffers.py`) | | 2,728 | 984 | |
+| top clock-pin slew at TT | 60 ps | 29.8 ps | 42.6 ps | 42.6 ps |
+| top static IR drop, lanes included | 1.7% per rail | 1.35%, 1.38% | 1.35% (9.44 mV, 375.8 mW) | 1.38% (9.63 mV, 383.7 mW) |
+| SLVT share of the top's logic cells | at most 28% | 8.9% placed, 11.5% final | 8.8% placed | 13.7% final |
+| top cell area, wire length | | 2,349.1 um2 | 2,357.9 um2, 382,550 um | 2,357.9 um2, 382,650 um |
+| line / branch coverage, mutants caught (top) | 90%, 85% | 99.8% / 99.4%, 96.7% | 99.8% / 99.4%, 96.7% after one new check (`runs/mutants.rst`) | same RTL and bench |
+| scan shift through every chain (35 at the top) | every chain | pass | pass | pass |
+
+Release 1.1 figures (RTL of `45382d9`, before the bridge was mended), all from its release run:
 
 | target (specification) | limit | base, 930 ps | ECO revision, 897 ps |
 |---|---|---|---|
@@ -103,27 +109,28 @@ How release 1.1 moved the figures that held release 1.0 back, each from its rele
 | instances the top's 897 ps rounds touch | 4% | 106 (0.71%) | 185 (1.27%) |
 | top cells placed | | 14,852 | 14,533 |
 
-What is closed: both levels of both revisions give SIGNOFF PASS with the release flag, which
-takes every check that the configuration names (lock, design, bench, coverage, mutants,
-gate-level simulation, size, equivalence, structure, crossings, placement, macros, grid, routing,
-power, IR, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, exceptions, goals and
-record, and frozen, rebuilt and levels where they apply), and every own check passes on the
-release run's databases: four-state, the floorplan, scan and SLVT check, macro power at both
-revisions, the ECO instance count at both levels, scan shift through every chain of both levels
-and both revisions, and flat timing across the lane boundary at 930 and 897 ps in func and
-shift, at SS and FF.
+What is closed for release 1.1: both levels of both revisions gave SIGNOFF PASS with the release
+flag, which takes every check that the configuration names (lock, design, bench, coverage,
+mutants, gate-level simulation, size, equivalence, structure, crossings, placement, macros, grid,
+routing, power, IR, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, exceptions,
+goals and record, and frozen, rebuilt and levels where they apply), and every own check passed on
+that run's databases. On the mended RTL the same checks stand as described at the top.
 
 What is open:
 
-- The 860 ps grade is not signed off. `signoff/pending` holds its misses from the trial on release
-  1.1's base (sign-off setup -33.5 ps and hold -6.3 ps at the top, flat timing -33.49 ps), and the
-  new top base that takes their causes is being built and judged (`runs/grade_860.rst`). The
-  930 and 897 ps revisions must be built and signed off again on that base before a release.
-- The margins are thin. The top signs off by +1.1 ps of setup and +1.2 ps of hold at 930 ps, and
-  flat timing passes by +3.62 ps of hold at FF at both periods. At 897 ps the ingest inputs'
-  window (hold at FF against setup at SS on the same short path) is only a few picoseconds wide:
-  a build outside the release run, whose 930 ps rounds mixed two versions of the ECO script,
-  missed hold by 1.5 ps there (`runs/flat_timing.rst`).
+- The 860 ps grade is not signed off. Its best figures come from attempt 3 on the earlier RTL
+  (`99c0db6`): sign-off and flat timing met at 860 ps, but the ECO touched 780 top instances,
+  6.01% against the 4% budget (`runs/grade_860.rst`, `signoff/pending`). The 860 ps revision was
+  not rebuilt on the mended RTL.
+- No release has been cut on the mended RTL, since a release run needs an empty pending list.
+- The margins are thin. On the mended RTL, flat timing holds +0.88 ps of hold at FF at 897 ps,
+  and the top's 897 ps sign-off setup is +2.3 ps.
+- Found while testing the bridge and not mended (`runs/apb_reset_cut.rst`): by reading the RTL,
+  a table commit that has reached a lane when `rst_n` falls can still write the table SRAM while
+  the access ends with `pslverr`, which the interface says has no effect (not simulated). The
+  bench's `reset_apb` holds `presetn` low for 3 `pclk` cycles, below the 16 that the interface
+  asks for, and `reset_apb_cut` writes plain staging words, so a write applied twice would not
+  show there.
 - The lane has 45,255 cells against the estimate of 26,000, and `PROCESSORS` stays at 4,
   because P = 3 misses the throughput target (`runs/synthesis.rst`).
 - Surviving mutants that no port shows are explained in `runs/mutants.rst`.
@@ -131,8 +138,8 @@ What is open:
   SRAMs' power are estimates.
 
 `runs/signoff.csv` holds the figures that the record check compares: the lane's from the
-stage-by-stage record, which release 1.0 and release 1.1 both equalled, and the top's cell area
-and wire length from the clean-checkout run of `08ecfa5`, which release 1.1 equalled.
+stage-by-stage record, which release 1.0, release 1.1 and the mended RTL's run all equalled, and
+the top's cell area and wire length from the mended RTL's run.
 
 The project's own checks, each with a self-test that breaks its input and sees it fail:
 `scripts/check_floorplan.py` (floorplan, scan and SLVT targets; in the release 1.1 run it passed
