@@ -457,8 +457,9 @@ Flat timing had counted from a top register of the readout FIFO, 712.2 ps late a
 rounds' estimate of its mean gave 706.3 ps. The 930 ps closure's rounds therefore widen the flat
 figures to those of the top registers within 1 ps of the mean (``ECO_FLAT_SPREAD``); on this
 closure that reads 716.0 ps and -5.15 ps at ``ing_data[16]``, which its windows have room to
-repair. The setting is committed but no chain has run with it yet, and the 860 ps grade leaves
-it off, since its windows had no 4 ps to spare.
+repair. The 860 ps grade leaves it off, since its windows had no 4 ps to spare. The first
+chain with it was the mended RTL's run (``runs/apb_reset_cut.rst``), whose 930 ps closure passed
+flat timing by +5.99 ps of setup at SS.
 
 The 897 ps rounds (four, six threads) gave SIGNOFF PASS in ``signoff run
 signoff/silverfish-eco.toml --record`` (30 passed, figures in ``runs/signoff.csv``), and passed

@@ -19,7 +19,8 @@ words sampled one edge later (a write of 0 to `CONFIG`, `runs/apb_reset_cut.rst`
 
 One `make signoff` (without the release flag), started at `89c3c61` in a build that began
 empty on this machine, built the mended RTL from RTL to GDS at 930 and 897 ps on the new top base
-of the 860 ps work. Its sign-off runs read the bench of `c2f9d7f`. The lane and its 897 ps revision gave SIGNOFF PASS with the same figures
+of the 860 ps work, in 4 h 35 min (`signoff: 23 passed, 2 failed`, the two failed steps being the
+top's sign-off runs, on the record check alone). Its sign-off runs read the bench of `c2f9d7f`. The lane and its 897 ps revision gave SIGNOFF PASS with the same figures
 as release 1.1. Both top revisions passed every check of their whole sign-off runs but the
 record check (30 at 897 ps, 29 and the frozen check not applying at 930 ps), which failed on
 cell area and wire length recorded from the earlier RTL's build (2,357.9 against 2,268.3 um2,
@@ -189,7 +190,8 @@ that netlist. The top's early run then judges no path into the lanes, since it h
 Liberty view. `make ci` (`.ci/run`) from a fresh clone of the release commit `a4c2b33`, with
 `HOME` an empty folder, passed all 8 steps in 430 s on a new machine while the release run's lane
 flow ran beside it, one of `ddd910b` in 488 s (`runs/release.rst`), one of `a4b738f` in 535 s
-beside the top's routing, and one of `62e7c04` in 625 s beside a flat timing self-test. The longest branch is
+beside the top's routing, one of `62e7c04` in 625 s beside a flat timing self-test, and one of `8b69f22` in 817 s
+beside the top's sign-off runs. The longest branch is
 the lane's global placement.
 
 Other targets:
