@@ -443,7 +443,7 @@ run.
      - ``apb_reset_cut.rst``
    * - top 19 930 ps
      - 89c3c61
-     - mended APB bridge, same flow as top 18; global route 0 overflow after 30 extra iterations; four rounds from -37.3 ps; whole sign-off 29 passed, record FAIL (area and wire length of the earlier RTL), passing after renewal; flat timing PASS; scan shift PASS; 984 hold buffers
+     - mended APB bridge, same flow as top 18; global route 0 overflow after 30 extra iterations; four rounds from -37.3 ps; whole sign-off 29 passed, record FAIL (area and wire length of the earlier RTL), passing after renewal, then whole sign-off SIGNOFF PASS (30 passed) with the bench of 5789f07; flat timing PASS; scan shift PASS; 984 hold buffers
      - +4.95 (sign-off), +5.99 (flat)
      - 0
      - +3.69 (sign-off), +3.03 (flat)
@@ -453,7 +453,7 @@ run.
      - ``apb_reset_cut.rst``
    * - top 19 897 ps
      - 89c3c61
-     - two 897 ps rounds on top 19, the third finding nothing to repair; whole sign-off 30 passed, record FAIL as at 930 ps, passing after renewal; flat timing PASS; scan shift PASS; 52 instances touched (0.39%)
+     - two 897 ps rounds on top 19, the third finding nothing to repair; whole sign-off 30 passed, record FAIL as at 930 ps, passing after renewal, then whole sign-off SIGNOFF PASS (31 passed); flat timing PASS; scan shift PASS; 52 instances touched (0.39%)
      - +2.30 (sign-off), +3.93 (flat)
      - 0
      - +3.55 (sign-off), +0.88 (flat)

@@ -108,7 +108,12 @@ The top's whole sign-off at 930 ps passed 29 checks and failed the record check 
 The 897 ps revision's whole sign-off passed 30 checks and failed the record check the same way
 (2,357.9 against 2,265.2 um2). The recorded figures came from the earlier RTL's build. We renewed
 them with ``signoff run CONFIG --only size,placement,routing,record --record`` for both
-revisions, and the same checks then passed without the flag.
+revisions, and the same checks then passed without the flag. After the bench change of
+``5789f07`` (``runs/mutants.rst``), a whole ``signoff run`` of each top revision on the same
+databases gave::
+
+    SIGNOFF PASS silverfish: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS silverfish-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,10 @@ cell area and wire length recorded from the earlier RTL's build (2,357.9 against
 timing, scan shift through every chain, the floorplan, scan and SLVT check, macro power and the
 ECO count at both periods. `5789f07` then added zero-wait refusals to `reset_core` for a mutant that
 this run's draw left (`runs/mutants.rst`), and `signoff run --only
-lock,design,bench,coverage,mutants` passed with it. @@WHOLE@@ The run's 860 ps branch was stopped before its first step, to keep
+lock,design,bench,coverage,mutants` passed with it. With that bench and the renewed
+figures, a whole `signoff run` of each top revision on the run's databases then gave SIGNOFF
+PASS: `silverfish` 30 passed, `silverfish-eco` 31 passed, with the same slack.
+The run's 860 ps branch was stopped before its first step, to keep
 the 930 and 897 ps chain within the working day, so the 860 ps revision was not rebuilt on the
 mended RTL and stays open. No release has been cut on the mended RTL. That needs one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which cannot pass while
@@ -41,7 +44,7 @@ Figures of that run (`runs/README.rst`, rows "top 19"; the routed top is
 | figure | limit | release 1.1, 930 / 897 ps | mended RTL, 930 ps | mended RTL, 897 ps |
 |---|---|---|---|---|
 | top setup / hold in sign-off, SS/TT/FF, both modes | 0 ps | +1.1 / +1.2, +2.4 / +1.4 ps | +4.95 / +3.69 ps | +2.30 / +3.55 ps |
-| top whole sign-off | SIGNOFF PASS | PASS, PASS | 29 passed, record failed on the earlier RTL's figures, passed after they were renewed | 30 passed, record failed the same way, passed after renewal |
+| top whole sign-off | SIGNOFF PASS | PASS, PASS | SIGNOFF PASS, 30 passed (after the record renewal) | SIGNOFF PASS, 31 passed (after the record renewal) |
 | lane setup / hold in sign-off | 0 ps | +4.2 / +1.0, +2.2 / +1.4 ps | +4.2 / +1.0 ps, SIGNOFF PASS | +2.2 / +1.4 ps, SIGNOFF PASS |
 | flat timing, worst setup at SS / hold at FF (project's check) | 0 ps | +5.08 / +3.62, +3.93 / +3.62 ps | +5.99 / +3.03 ps, PASS | +3.93 / +0.88 ps, PASS |
 | flat timing, the review's crossing paths, setup / hold, worst of SS and FF | 0 ps | +5.20 / +14.15, +7.19 / +20.40 ps | +16.96 / +5.97 ps | +6.72 / +6.21 ps |
