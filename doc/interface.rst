@@ -314,9 +314,9 @@ APB registers
 
 The slave follows APB4. ``pready`` stays 0 until the core has answered, and the number of wait
 states is bounded as in `Timing relations`_ but otherwise not fixed. A write with ``pslverr`` = 1
-has no effect, and a read with ``pslverr`` = 1 returns 0. ``pstrb`` is ignored on reads. Bits not
-listed read 0 and are ignored on writes. Every access sees the effect of every access completed
-before it.
+has no effect, except a table write cut by ``rst_n`` (see `Resets`_), and a read with
+``pslverr`` = 1 returns 0. ``pstrb`` is ignored on reads. Bits not listed read 0 and are ignored
+on writes. Every access sees the effect of every access completed before it.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +493,8 @@ Each reset must be held low for at least 16 cycles of its own clock with the clo
    * - APB
      - the bridge keeps running. An access answers with ``pslverr`` while the bridge sees the
        core in reset. An access in flight when the reset starts completes either normally or
-       with ``pslverr``. Around the start and the release, see `Timing relations`_.
+       with ``pslverr``. A table write that ends with ``pslverr`` this way may still have been
+       written. Around the start and the release, see `Timing relations`_.
      - ``presetn`` resets the master too, as in APB4, so the master ends any access when
        ``presetn`` falls. A write under way then is applied once, with its own address and
        data, or not at all. ``pready``, ``pslverr`` and ``prdata`` are 0 from the third

@@ -79,9 +79,10 @@ Not covered
 - ``reset_apb`` holds ``presetn`` low for 3 ``pclk`` cycles, below the 16 that the interface
   asks for.
 - Found by reading the RTL and not simulated: a table commit that has reached a lane when
-  ``rst_n`` falls can still write the table SRAM one cycle before the lane's reset arrives,
-  while the access ends with ``pslverr``. The interface says that a write with ``pslverr`` has
-  no effect.
+  ``rst_n`` falls can still write the table SRAM, because the lane's reset arrives two cycles
+  after the core's and does not gate the write, while the access ends with ``pslverr``. The
+  interface said then that a write with ``pslverr`` has no effect. It now names this case as the
+  one exception (Resets, ``rst_n`` alone, APB row), and the bench has no test of it.
 
 Layout runs of the mended RTL
 -----------------------------

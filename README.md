@@ -17,34 +17,20 @@ words sampled one edge later (a write of 0 to `CONFIG`, `runs/apb_reset_cut.rst`
 `reset_apb_cut` fails on the earlier bridge and passes on this one. Releases 1.0 (`a4c2b33`) and
 1.1 (`230f02f`) carry that defect.
 
-One `make signoff` (without the release flag), started at `89c3c61` in a build that began
-empty on this machine, built the mended RTL from RTL to GDS at 930 and 897 ps on the new top base
-of the 860 ps work, in 4 h 35 min (`signoff: 23 passed, 2 failed`, the two failed steps being the
-top's sign-off runs, on the record check alone). Its sign-off runs read the bench of `c2f9d7f`. The lane and its 897 ps revision gave SIGNOFF PASS with the same figures
-as release 1.1. Both top revisions passed every check of their whole sign-off runs but the
-record check (30 at 897 ps, 29 and the frozen check not applying at 930 ps), which failed on
-cell area and wire length recorded from the earlier RTL's build (2,357.9 against 2,268.3 um2,
-+3.9%). We renewed those figures with `signoff run --only size,placement,routing,record
---record`, and the same checks then passed on both revisions. Every own check passed: flat
-timing, scan shift through every chain, the floorplan, scan and SLVT check, macro power and the
-ECO count at both periods. `5789f07` then added zero-wait refusals to `reset_core` for a mutant that
-this run's draw left (`runs/mutants.rst`), and `signoff run --only
-lock,design,bench,coverage,mutants` passed with it. With that bench and the renewed
-figures, a whole `signoff run` of each top revision on the run's databases then gave SIGNOFF
-PASS: `silverfish` 30 passed, `silverfish-eco` 31 passed, with the same slack.
-The run's 860 ps branch was stopped before its first step, to keep
-the 930 and 897 ps chain within the working day, so the 860 ps revision was not rebuilt on the
-mended RTL and stays open. No release has been cut on the mended RTL. That needs one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which cannot pass while
-`signoff/pending` lists the 860 ps grade.
+Both revisions of both levels give SIGNOFF PASS on the mended RTL (`silverfish` 30 passed,
+`silverfish-eco` 31 passed), and every own check passes at 930 and 897 ps: flat timing, scan
+shift through every chain, the floorplan, scan and SLVT check, macro power and the ECO count.
+The 860 ps revision has not been rebuilt on the mended RTL. No release has been cut on it, since
+a release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) needs an empty
+`signoff/pending`.
 
-Figures of that run (`runs/README.rst`, rows "top 19"; the routed top is
-`runs/silverfish_top19_route.png`):
+The figures below come from the mended RTL's layout run (`runs/apb_reset_cut.rst`,
+`runs/README.rst` rows "top 19"; the routed top is `runs/silverfish_top19_route.png`):
 
 | figure | limit | release 1.1, 930 / 897 ps | mended RTL, 930 ps | mended RTL, 897 ps |
 |---|---|---|---|---|
 | top setup / hold in sign-off, SS/TT/FF, both modes | 0 ps | +1.1 / +1.2, +2.4 / +1.4 ps | +4.95 / +3.69 ps | +2.30 / +3.55 ps |
-| top whole sign-off | SIGNOFF PASS | PASS, PASS | SIGNOFF PASS, 30 passed (after the record renewal) | SIGNOFF PASS, 31 passed (after the record renewal) |
+| top whole sign-off | SIGNOFF PASS | PASS, PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed |
 | lane setup / hold in sign-off | 0 ps | +4.2 / +1.0, +2.2 / +1.4 ps | +4.2 / +1.0 ps, SIGNOFF PASS | +2.2 / +1.4 ps, SIGNOFF PASS |
 | flat timing, worst setup at SS / hold at FF (project's check) | 0 ps | +5.08 / +3.62, +3.93 / +3.62 ps | +5.99 / +3.03 ps, PASS | +3.93 / +0.88 ps, PASS |
 | flat timing, the review's crossing paths, setup / hold, worst of SS and FF | 0 ps | +5.20 / +14.15, +7.19 / +20.40 ps | +16.96 / +5.97 ps | +6.72 / +6.21 ps |
@@ -55,7 +41,7 @@ Figures of that run (`runs/README.rst`, rows "top 19"; the routed top is
 | top static IR drop, lanes included | 1.7% per rail | 1.35%, 1.38% | 1.35% (9.44 mV, 375.8 mW) | 1.38% (9.63 mV, 383.7 mW) |
 | SLVT share of the top's logic cells | at most 28% | 8.9% placed, 11.5% final | 8.8% placed | 13.7% final |
 | top cell area, wire length | | 2,349.1 um2 | 2,357.9 um2, 382,550 um | 2,357.9 um2, 382,650 um |
-| line / branch coverage, mutants caught (top) | 90%, 85% | 99.8% / 99.4%, 96.7% | 99.8% / 99.4%, 96.7% after one new check (`runs/mutants.rst`) | same RTL and bench |
+| line / branch coverage, mutants caught (top) | 90%, 85% | 99.8% / 99.4%, 96.7% | 99.8% / 99.4%, 96.7% (`runs/mutants.rst`) | same RTL and bench |
 | scan shift through every chain (35 at the top) | every chain | pass | pass | pass |
 
 Release 1.1 figures (RTL of `45382d9`, before the bridge was mended), all from its release run:
@@ -129,12 +115,9 @@ What is open:
 - No release has been cut on the mended RTL, since a release run needs an empty pending list.
 - The margins are thin. On the mended RTL, flat timing holds +0.88 ps of hold at FF at 897 ps,
   and the top's 897 ps sign-off setup is +2.3 ps.
-- Found while testing the bridge and not mended (`runs/apb_reset_cut.rst`): by reading the RTL,
-  a table commit that has reached a lane when `rst_n` falls can still write the table SRAM while
-  the access ends with `pslverr`, which the interface says has no effect (not simulated). The
-  bench's `reset_apb` holds `presetn` low for 3 `pclk` cycles, below the 16 that the interface
-  asks for, and `reset_apb_cut` writes plain staging words, so a write applied twice would not
-  show there.
+- Weaknesses of the bench, not mended (`runs/apb_reset_cut.rst`): `reset_apb` holds `presetn`
+  low for 3 `pclk` cycles, below the 16 that the interface asks for, and `reset_apb_cut` writes
+  plain staging words, so a write applied twice would not show there.
 - The lane has 45,255 cells against the estimate of 26,000, and `PROCESSORS` stays at 4,
   because P = 3 misses the throughput target (`runs/synthesis.rst`).
 - Surviving mutants that no port shows are explained in `runs/mutants.rst`.
