@@ -20,9 +20,6 @@ words sampled one edge later (a write of 0 to `CONFIG`, `runs/apb_reset_cut.rst`
 Both revisions of both levels give SIGNOFF PASS on the mended RTL (`silverfish` 30 passed,
 `silverfish-eco` 31 passed), and every own check passes at 930 and 897 ps: flat timing, scan
 shift through every chain, the floorplan, scan and SLVT check, macro power and the ECO count.
-The 860 ps revision has not been rebuilt on the mended RTL. No release has been cut on it, since
-a release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) needs an empty
-`signoff/pending`.
 
 The figures below come from the mended RTL's layout run (`runs/apb_reset_cut.rst`,
 `runs/README.rst` rows "top 19"; the routed top is `runs/silverfish_top19_route.png`):
@@ -112,7 +109,8 @@ What is open:
   (`99c0db6`): sign-off and flat timing met at 860 ps, but the ECO touched 780 top instances,
   6.01% against the 4% budget (`runs/grade_860.rst`, `signoff/pending`). The 860 ps revision was
   not rebuilt on the mended RTL.
-- No release has been cut on the mended RTL, since a release run needs an empty pending list.
+- No release has been cut on the mended RTL, since a release run (`make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout) needs an empty `signoff/pending`.
 - The margins are thin. On the mended RTL, flat timing holds +0.88 ps of hold at FF at 897 ps,
   and the top's 897 ps sign-off setup is +2.3 ps.
 - Weaknesses of the bench, not mended (`runs/apb_reset_cut.rst`): `reset_apb` holds `presetn`
